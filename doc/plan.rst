@@ -1,0 +1,158 @@
+Chamaeleon-H2C design plan
+==========================
+
+Chamaeleon-H2C is one hash-to-curve engine of the signature accelerator. It maps the four 512-bit strings of a message to a point of the BLS12-381 G2 subgroup, as RFC 9380 specifies for the suite BLS12381G2_XMD:SHA-256_SSWU_RO_, and sends the affine point to the pairing units. It is one flat ASAP7 block at 833 ps with 34 SRAM macros. The ports and registers are in the interface note. This note is the specification of what lies behind them.
+
+Data flow
+---------
+
+A message arrives as 16 beats of 128 bits. The loader reduces each 512-bit string mod p and writes the four results into r0 to r3 of a free context. The sequencer then runs the microprogram for that context. It issues products to the Montgomery lanes and additions to the two add/subtract units, and both write their results back to the register file. At the end the microprogram sends x0, x1, y0 and y1 to the unloader by OUT, which sends 12 beats.
+
+Four contexts run at once, one message each. Every register-file access goes through the sequencer's single issue slot, which takes at most one microinstruction a cycle. The register file has two read ports (A and B) and one write port.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - holds
+   * - ``u_core_reset``, ``u_reg_reset``
+     - ``reset_sync``
+     - two-stage reset synchronizers
+   * - ``u_reg_port``
+     - ``reg_port``
+     - handshake across clocks, control and status registers, holding register
+   * - ``u_loader``
+     - ``loader``
+     - framing, 512-bit string buffer, bit-serial reducer
+   * - ``u_sequencer``
+     - ``sequencer``
+     - four contexts, microcode memory (``gen_bank[k].u_sram``, ``sram_ucode``), fetch, issue, scoreboard
+   * - ``u_reg_file``
+     - ``reg_file``
+     - register-file macros (``gen_copy[c].gen_limb[j].gen_half[h].u_sram``, ``sram_regfile``), constant macros (``gen_const[j].u_sram``, ``sram_const``), read capture registers, write port
+   * - ``gen_lane[l].u_lane``
+     - ``mont_lane``
+     - eight product slots, 64x64 multiplier, staging and write-back registers
+   * - ``gen_addsub[u].u_addsub``
+     - ``mod_addsub``
+     - ADD, SUB, CANON, CMOV and BIT
+   * - ``u_unloader``
+     - ``unloader``
+     - 384-bit output buffer, message order queue, beat sender
+
+Every wrapper ``sram_*`` holds its macro as ``u_macro``. The clock gate wrapper ``clock_gate`` holds an ICG cell as ``u_icg``, and ``sync_2ff`` holds the two synchronizer flops. Inside the core, resets are active high and synchronous (``rst`` for ``clk``, ``reg_rst`` for ``reg_clk``). Module ports use whole words, and shared widths and codes are given once in ``rtl/h2c_defs.vh``.
+
+Core pipeline
+-------------
+
+Cycle numbers count from cycle I, in which the sequencer's issue register holds an instruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - I
+     - issue register: read request to the register file, with its tag
+   * - I+1
+     - register-file address registers in the macro channel
+   * - I+2
+     - macros read (clock to output 218 ps)
+   * - I+3
+     - read capture registers drive the operand bus: ``operand_valid``, ``operand_a``, ``operand_b``, ``operand_tag``
+   * - I+4
+     - the consumer's input register (lane staging register, add/subtract input register, unloader buffer) holds the operands
+
+A write request is granted in the cycle W in which the requester holds it. The write registers in the channel load at the end of W, the macros write at the end of W+1, and the register file reports the write to the sequencer in cycle W+1 (``write_done``), which clears the busy bit at the end of W+1. The earliest instruction that reads the register is then in its issue register in W+3 and reads the macros at the end of W+4, after the write.
+
+The tag (``TAG_W`` = 32 bits) travels from the issue register to the consumer with the operands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - unit
+     - 2:0
+     - 0 to 2 lane, 3 and 4 add/subtract unit, 5 unloader
+   * - op
+     - 5:3
+     - add/subtract: 0 ADD, 1 SUB, 2 CANON, 3 CMOV, 4 BIT
+   * - context
+     - 7:6
+     -
+   * - dst
+     - 13:8
+     - destination register
+   * - flag0
+     - 16:14
+     - CANON zero flag, BIT flag
+   * - flag1
+     - 19:17
+     - CANON parity flag
+   * - select
+     - 20
+     - CMOV: 1 takes B
+   * - bit
+     - 30:21
+     - BIT: counter value n; the register file has already added n[9:8] to the constant index
+   * - last
+     - 31
+     - OUT: last value of the point
+
+Register file
+-------------
+
+Register g = {context, r} (8 bits) lies in half g[7] at word g[6:0]. Each copy has 12 ``fakeregfile_128x64`` macros, one per limb j (bits 64j+63 to 64j) and half h. Copy A serves read port A and copy B read port B. Both copies are written together, so each acts as one read port of a 256 x 384-bit register file. A read enables only the six macros of the addressed half. Write masks are tied high, because every write is a whole limb. ``rclk`` and ``wclk`` of every macro take the core clock. Port B reads the constant memory in place of copy B when bconst is set: six ``fakeram7_128x64`` macros, macro j holding limb j of the 128 constants, with the same timing. Microcode and constant writes come from the register port. In shift mode every macro's read, write and chip enable is held off by ``scan_en`` in its wrapper.
+
+The write port takes, in order of priority: the add/subtract units (never both in one cycle, since each takes at most one instruction a cycle from the single issue slot, with the same latency), lanes 0 to 2, and the loader. ``write_wait`` is high while a lane or the loader requests the port, and the sequencer then issues no add/subtract operation. Add/subtract results already in the pipeline drain within its depth, so a waiting write is served within about five cycles.
+
+Sequencer
+---------
+
+Each context has a PC, a fetched-instruction register with a valid bit, eight flags, two 10-bit counters, a four-entry return stack, a 64-bit scoreboard, a flag busy bit and a stopped bit. The microcode is four ``fakeram_256x64`` macros, bank pc[9:8], word pc[7:0]. One fetch a cycle is taken round-robin from contexts whose instruction register is empty. A context issues when its instruction can go:
+
+- MUL: sources and destination not busy, and a lane with its credit (the lowest such lane is taken).
+- ADD, SUB, CANON, CMOV: sources and destination not busy, ``write_wait`` low, and for CANON and CMOV the flag busy bit clear. The unit alternates between the two add/subtract units.
+- BIT, BRF, FOP: the flag busy bit clear.
+- OUT: source not busy, the context heads the output order, and the unloader credit is held.
+- DONE: scoreboard empty and flag busy bit clear.
+- JMP, LOOP, LDC, CALL, RET: always.
+
+Every instruction takes the issue slot for one cycle, control operations included, and the context then fetches its next instruction. The issue slot takes one instruction a cycle, round-robin from the contexts that can go, so a waiting instruction never blocks another context. MUL, ADD, SUB, CANON and CMOV set the destination's busy bit at issue, and CANON and BIT set the flag busy bit. Each lane lends one credit (its staging register), taken at issue and returned by the lane's ``take`` pulse when the staging register moves into a slot. The unloader lends one credit, returned by its ``take`` pulse when its buffer is free. OUT with last set pops the output order at issue.
+
+Montgomery lane
+---------------
+
+A 384-bit product is six 64-bit limbs, computed by product scanning (FIPS). For each of the 11 columns the lane sums a_i * b_j and q_i * p_j, and in columns 0 to 5 it also computes q_k = (acc mod 2^64) * n' mod 2^64, with n' = -p^-1 mod 2^64. That is 36 + 36 + 6 = 78 word products, one issue cycle each. The modulus limbs and n' are constants inside the lane.
+
+The lane issues one word product every cycle, taken round-robin from eight slots, so consecutive word products of one product are exactly eight cycles apart. The digit loop (accumulator low word, operand select, three multiplier stages, accumulate) closes in five of those eight cycles: operand select 1, multiplier 3 (Booth radix-4, 33 rows reduced to about 13 in the first stage and to two in the second, the 128-bit adder in the third), accumulate 1. Each slot holds a and b (768 bits), q0 to q5 (384 bits), a partial sum (about 130 bits), a destination tag and a step counter. Result word t_i is written over a_i, which its last use has freed.
+
+The staging register holds the next product's operands. It moves into a slot in the round after that slot's last issue, and the finished result moves at the same time into the write-back register, which requests the write port. A slot whose result cannot move because the write-back register is still full waits, issuing nothing. With no bubbles one lane completes a product every 78 cycles and two lanes one every 39.
+
+Values stay in [0, 2p). Since 4p < 2^384, Montgomery products of such inputs stay below 2p and need no final subtraction.
+
+Add/subtract unit
+-----------------
+
+Two pipeline stages after the input register. ADD gives a + b and SUB a - b + 2p, each reduced once by 2p. CANON gives a - p when a is p or more, with its zero and parity flags. CMOV selects by the tag's select bit. BIT writes one flag from the tag's bit index of operand B. A result and its flags leave on the same cycle, three cycles after the input register loads. The unit's registers are clock-gated when it is idle.
+
+Loader
+------
+
+The loader picks the lowest idle context at beat 0 of a message. It takes the four beats of a string into its buffer, then reduces the 512-bit string bit-serially, most significant bit first: acc = 2 acc + bit, less p if that is p or more, one bit a cycle. It writes the result into r_s of the context, then takes the next string. After the fourth write it starts the context (``start``), which also appends the context to the output order. A dropped message releases its context without starting it.
+
+Unloader
+--------
+
+The unloader holds one 384-bit buffer and the output order, a four-entry queue of contexts in message order. An OUT's operand fills the buffer, which is sent as three beats, most significant first, with ``out_last`` on the third beat when the OUT had last set. The credit returns when the third beat is taken.
+
+Register port
+-------------
+
+The inputs are registered by ``reg_clk`` flops at the port. Address, data and ``reg_we`` are loaded when ``reg_req`` rises and stay still while it is high. Only the registered request and the core's acknowledge cross, each through ``sync_2ff``. The core performs the access on the rising edge of its synchronized request, and raises its acknowledge with it. During a core reset the acknowledge may fall but not rise. ``reg_rdata`` is a ``reg_clk`` register loaded one cycle after the synchronized acknowledge rises, and ``reg_ack`` rises with it.
