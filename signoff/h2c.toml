@@ -1,0 +1,34 @@
+include = "signoff/h2c.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/h2c_engine.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/h2c_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/h2c_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
