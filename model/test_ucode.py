@@ -8,9 +8,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import seqsim  # noqa: E402
 from bls12_381 import P  # noqa: E402
-from h2c import mont_mul_words, reduce_strings  # noqa: E402
+from h2c import (  # noqa: E402
+    SUITE_DST, hash_to_curve, mont_mul_words, point_from_strings, reduce_strings,
+    strings_from_msg,
+)
 from isa import FOP_AND, FOP_ANDN, FOP_OR, FOP_XOR, decode, encode  # noqa: E402
-from ucode import asm, timing, workload  # noqa: E402
+from test_model import G2_VECTORS  # noqa: E402
+from ucode import asm, h2c_program, timing, workload  # noqa: E402
 
 CASES = asm.REPOSITORY / "tests/cases/ucode"
 R = 2**384
@@ -291,6 +295,92 @@ class WorkloadTest(unittest.TestCase):
     def test_lanes_stay_full(self):
         estimate = timing.simulate(self.result.trace, lanes=2, messages=12)
         self.assertLessEqual(estimate.cycles_per_product, 39.5)
+
+
+# HASH-TO-CURVE PROGRAM
+
+def affine(point):
+    if point is None:
+        return (0, 0, 0, 0)
+    x, y = point
+    return (x.c0, x.c1, y.c0, y.c1)
+
+
+def typed_point(text):
+    x, y = text
+    return tuple(int(part, 16) for value in (x, y) for part in value.split(","))
+
+
+class HashToCurveTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.ucode, cls.constants = seqsim.load(CASES / "h2c.ucode.hex", CASES / "h2c.const.hex")
+
+    def run_strings(self, strings, **options):
+        result = seqsim.run_message(self.ucode, self.constants, reduce_strings(strings), **options)
+        return seqsim.point_values(result), result
+
+    def test_images_are_current(self):
+        with tempfile.TemporaryDirectory() as folder:
+            ucode_path = Path(folder) / "u.hex"
+            const_path = Path(folder) / "c.hex"
+            h2c_program.build().write(ucode_path, const_path, h2c_program.__file__)
+            self.assertEqual(ucode_path.read_text(), (CASES / "h2c.ucode.hex").read_text())
+            self.assertEqual(const_path.read_text(), (CASES / "h2c.const.hex").read_text())
+
+    def test_limits(self):
+        self.assertLessEqual(len(self.ucode), asm.UCODE_WORDS)
+        self.assertLessEqual(len(self.constants), asm.CONSTANT_ENTRIES)
+        self.assertLessEqual(max(self.ucode), asm.UCODE_WORDS - 1)
+
+    # RFC 9380, appendix J.10.1
+    def test_rfc_vectors(self):
+        for vector in G2_VECTORS:
+            with self.subTest(msg=vector["msg"][:16]):
+                values, _ = self.run_strings(strings_from_msg(vector["msg"], SUITE_DST))
+                self.assertEqual(values, typed_point(vector["P"]))
+                self.assertEqual(values, affine(hash_to_curve(vector["msg"])))
+
+    def test_random_messages(self):
+        rng = random.Random(9380)
+        for _ in range(20):
+            message = bytes(rng.randrange(256) for _ in range(rng.randrange(0, 100)))
+            with self.subTest(msg=message.hex()):
+                values, _ = self.run_strings(strings_from_msg(message))
+                self.assertEqual(values, affine(hash_to_curve(message)))
+
+    # u0 and u1 chosen directly: Q0 = Q1, Q0 = -Q1 (the sum is the point at
+    # infinity, sent as zeros) and the exceptional case u = 0 of the map
+    def test_edge_cases(self):
+        rng = random.Random(17)
+        e0, e1 = rng.randrange(P), rng.randrange(P)
+        cases = {
+            "equal": [e0, e1, e0, e1],
+            "opposite": [e0, e1, P - e0, P - e1],
+            "zero": [0, 0, e0, e1],
+            "both zero": [0, 0, 0, 0],
+            "real and imaginary": [e0, 0, 0, e1],
+        }
+        for name, strings in cases.items():
+            with self.subTest(case=name):
+                values, _ = self.run_strings(strings)
+                self.assertEqual(values, point_from_strings(strings))
+        self.assertEqual(self.run_strings(cases["opposite"])[0], (0, 0, 0, 0))
+
+    def test_same_sequence_for_every_message(self):
+        first = self.run_strings([1, 2, 3, 4], trace=True)[1].trace
+        second = self.run_strings([P - 1, 0, 5, P - 7], trace=True)[1].trace
+        self.assertEqual([step.pc for step in first], [step.pc for step in second])
+
+    def test_vectors(self):
+        in_beats = read_beats(CASES / "h2c.in.hex")
+        out_beats = read_beats(CASES / "h2c.out.hex")
+        self.assertEqual(len(in_beats) * 12, len(out_beats) * 16)
+        for m in range(len(in_beats) // 16):
+            strings = strings_from_beats(in_beats[16 * m:16 * m + 16])
+            values, _ = self.run_strings(strings)
+            self.assertEqual(values, point_from_strings(strings))
+            self.assertEqual(values, values_from_beats(out_beats[12 * m:12 * m + 12]))
 
 
 if __name__ == "__main__":

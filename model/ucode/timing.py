@@ -67,9 +67,10 @@ class ContextState:
         self.last_write = 0
 
 
-def simulate(trace, lanes, messages=12, spacing=0):
+def simulate(trace, lanes, messages=12, spacing=0, stagger=0):
     """Issue the same instruction trace for a stream of messages on four contexts.
-    spacing, when set, also keeps each lane's product starts that many cycles apart."""
+    spacing, when set, also keeps each lane's product starts that many cycles apart.
+    stagger spaces the first four starts at least that far apart."""
     steps = [(step.name, step.dst, step.sources, step.last) for step in trace]
     lane_units = [Lane() for _ in range(lanes)]
     contexts = [ContextState() for _ in range(CONTEXTS)]
@@ -91,6 +92,8 @@ def simulate(trace, lanes, messages=12, spacing=0):
             context = contexts[idle[0]]
             begin = max(now, loader_free)
             loader_free = begin + LOAD_CYCLES
+            if next_message < CONTEXTS:
+                loader_free = max(loader_free, next_message * stagger)
             context.message = next_message
             context.position = -1
             context.next_issue = loader_free
