@@ -7,10 +7,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import seqsim  # noqa: E402
-from bls12_381 import P  # noqa: E402
+from bls12_381 import E2_ISO, P, Fp2, add  # noqa: E402
 from h2c import (  # noqa: E402
-    SUITE_DST, hash_to_curve, mont_mul_words, point_from_strings, reduce_strings,
-    strings_from_msg,
+    SUITE_DST, hash_to_curve, iso_map, map_to_curve_simple_swu, mont_mul_words,
+    point_from_strings, reduce_strings, strings_from_msg,
 )
 from isa import FOP_AND, FOP_ANDN, FOP_OR, FOP_XOR, decode, encode  # noqa: E402
 from test_model import G2_VECTORS  # noqa: E402
@@ -297,6 +297,36 @@ class WorkloadTest(unittest.TestCase):
         self.assertLessEqual(estimate.cycles_per_product, 39.5)
 
 
+# TIMING MODEL
+
+class TimingTest(unittest.TestCase):
+    def chain(self, length, lanes=1, messages=12):
+        program = asm.Program()
+        r2 = program.constant("r2", R * R % P)
+        program.mul(4, 0, r2)
+        for _ in range(length - 1):
+            program.mul(4, 4, 4)
+        program.canon(5, 4)
+        program.out(5)
+        program.out(5)
+        program.out(5)
+        program.out(5, last=True)
+        program.done()
+        trace = run(program, trace=True).trace
+        return trace, timing.simulate(trace, lanes, messages=messages)
+
+    def test_dependent_products(self):
+        trace, estimate = self.chain(10)
+        self.assertEqual(timing.critical_path(trace), (10, 10 * 640 + 8))
+        # four contexts overlap, so each message costs about a quarter of its latency
+        # or one load, whichever is longer
+        self.assertAlmostEqual(estimate.interval, max(timing.LOAD_CYCLES, 6500 / 4), delta=100)
+
+    def test_lane_bound(self):
+        _, estimate = self.chain(200, lanes=1)
+        self.assertGreaterEqual(estimate.interval, 200 * 640 / 4)
+
+
 # HASH-TO-CURVE PROGRAM
 
 def affine(point):
@@ -366,6 +396,14 @@ class HashToCurveTest(unittest.TestCase):
                 values, _ = self.run_strings(strings)
                 self.assertEqual(values, point_from_strings(strings))
         self.assertEqual(self.run_strings(cases["opposite"])[0], (0, 0, 0, 0))
+
+    def test_before_cofactor_clearing(self):
+        program = h2c_program.build(clear=False)
+        e0, e1, e2, e3 = reduce_strings(strings_from_msg(b"stage"))
+        result = seqsim.run_message(program.assemble(), program.constant_image(), [e0, e1, e2, e3])
+        q0 = map_to_curve_simple_swu(Fp2(e0, e1))
+        q1 = map_to_curve_simple_swu(Fp2(e2, e3))
+        self.assertEqual(seqsim.point_values(result), affine(iso_map(add(E2_ISO, q0, q1))))
 
     def test_same_sequence_for_every_message(self):
         first = self.run_strings([1, 2, 3, 4], trace=True)[1].trace

@@ -67,10 +67,12 @@ class ContextState:
         self.last_write = 0
 
 
-def simulate(trace, lanes, messages=12, spacing=0, stagger=0):
+def simulate(trace, lanes, messages=12, spacing=0, stagger=0, oldest_first=False):
     """Issue the same instruction trace for a stream of messages on four contexts.
     spacing, when set, also keeps each lane's product starts that many cycles apart.
-    stagger spaces the first four starts at least that far apart."""
+    stagger spaces the first four starts at least that far apart. oldest_first
+    gives the issue slot to the oldest message that can go, in place of
+    round-robin."""
     steps = [(step.name, step.dst, step.sources, step.last) for step in trace]
     lane_units = [Lane() for _ in range(lanes)]
     contexts = [ContextState() for _ in range(CONTEXTS)]
@@ -132,7 +134,8 @@ def simulate(trace, lanes, messages=12, spacing=0, stagger=0):
             index = (turn + offset) % CONTEXTS
             time = earliest(index)
             if time is not None:
-                candidates.append((time, offset, index))
+                rank = contexts[index].message if oldest_first else offset
+                candidates.append((time, rank, index))
         if not candidates:
             raise RuntimeError("no context can proceed")
         time, _, index = min(candidates)
@@ -172,9 +175,12 @@ def simulate(trace, lanes, messages=12, spacing=0, stagger=0):
         now += 1
 
     ordered = [finish[m] for m in range(messages)]
-    # Contexts tend to finish in groups of four, so the interval is taken between
-    # the ends of the first and the last whole group.
-    last = messages // CONTEXTS * CONTEXTS - 1
-    interval = (ordered[last] - ordered[CONTEXTS - 1]) / (last - CONTEXTS + 1)
+    # The interval is taken between the ends of whole groups of four, leaving out
+    # the fill and the last group, which runs with fewer messages behind it.
+    first = CONTEXTS - 1
+    last = (messages // CONTEXTS - 1) * CONTEXTS - 1
+    if last <= first:
+        raise ValueError(f"{messages} messages leave no steady window")
+    interval = (ordered[last] - ordered[first]) / (last - first)
     products = sum(1 for step in trace if step.name == "MUL")
     return Timing(lanes, messages, ordered, interval, interval / products, products)
