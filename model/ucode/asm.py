@@ -205,7 +205,7 @@ class Program:
 
 # IMAGE FILES
 
-def _banner(generator):
+def banner(generator):
     generator = Path(generator).resolve()
     try:
         generator = generator.relative_to(REPOSITORY)
@@ -217,7 +217,7 @@ def _banner(generator):
 def _write_image(path, entries, digits, generator):
     path = Path(path)
     path.parent.mkdir(parents=True, exist_ok=True)
-    lines = [_banner(generator)]
+    lines = [banner(generator)]
     expected = 0
     for address, value in sorted(entries.items()):
         if address != expected or digits > 16:

@@ -8,8 +8,6 @@ from ucode.asm import REGISTERS, Constant, Program  # noqa: E402
 MUL_LATENCY = 640
 ADDSUB_LATENCY = 8
 ISSUE_GAP = 4
-DATA_OPS = ("MUL", "ADD", "SUB", "CANON", "CMOV", "BIT", "FOP", "OUT")
-CONTROL_OPS = ("JMP", "BRF", "LOOP", "LDC", "CALL", "RET", "DONE")
 
 
 class CompileError(Exception):

@@ -420,11 +420,9 @@ def point_var(f, name):
     return tuple(f.var2(f"{name}.{c}") for c in "xyz")
 
 
-def move_point(f, point, into, negate=False):
-    x, y, z = point
-    f.move2(x, into[0])
-    (f.neg2 if negate else f.move2)(y, into[1])
-    f.move2(z, into[2])
+def move_point(f, point, into):
+    for source, target in zip(point, into):
+        f.move2(source, into=target)
 
 
 def flat(point):

@@ -11,7 +11,7 @@ from h2c import (  # noqa: E402
     beats_from_point, beats_from_strings, point_from_strings, reduce_strings, strings_from_msg,
 )
 from ucode import workload  # noqa: E402
-from ucode.asm import _banner  # noqa: E402
+from ucode.asm import banner  # noqa: E402
 
 MESSAGES = 8
 SEED = 9380
@@ -30,7 +30,7 @@ def message_strings():
 
 
 def write_beats(path, beats):
-    lines = [_banner(__file__)] + [f"{beat:032x}\n" for beat in beats]
+    lines = [banner(__file__)] + [f"{beat:032x}\n" for beat in beats]
     path.write_text("".join(lines))
 
 
