@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $pnr_dir/1_floorplan.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source $flow_dir/scan_stitch.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $pnr_dir/2_place.odb
+write_def $pnr_dir/2_place.def
+
+# REPORTS
+set report $pnr_dir/2_place_timing.rpt
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/2_place_drv.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1 > $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
