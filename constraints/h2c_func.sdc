@@ -78,3 +78,13 @@ set port_capture [get_cells {u_reg_port.u_ack_sync.stage1* u_reg_port.reg_rdata*
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $port_capture
 # No hold check into the acknowledge synchronizer and the read-data register, which load only from settled values
 set_false_path -hold -from [get_clocks clk] -to $port_capture
+
+# SCAN LOCKUP LATCHES
+# The chains are stitched after placement, so the latches exist only from then on
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  # A lockup latch feeds only the scan input of a flop of the other clock, which functional mode never selects, so it is bounded by one core period instead of being timed against unrelated edges
+  set_max_delay 833 -ignore_clock_latency -from $lockup_latches
+  # No hold check from the lockup latches in functional mode
+  set_false_path -hold -from $lockup_latches
+}

@@ -12,9 +12,13 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 
+# The lockup latches exist from now on, so the constraints are read again to bound them
+read_sdc $func_sdc
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -33,3 +37,14 @@ report_wns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/2_place_drv.rpt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1 > $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+
+# Threshold mix of the standard cells, against the SLVT limit of a quarter of the cells
+set cell_count 0
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cell_count
+  if {[string match *_SL [$master getName]]} { incr slvt_count }
+}
+puts [format "PLACE %d cells, %d SLVT (%.1f %%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]

@@ -1,6 +1,6 @@
-# Scan flops are cut into chains of equal length in an order that follows the placement: the register-port flops
-# first, then the core flops by clock gate, the gates taken in a serpentine over horizontal bands and the flops of
-# one gate in the same serpentine. Consecutive flops so mostly share a leaf of the clock tree.
+# Scan flops are cut into chains of equal length in an order that follows the placement: core flops by clock gate,
+# the gates taken in a serpentine over horizontal bands and the flops of one gate in the same serpentine, so that
+# consecutive flops mostly share a leaf of the clock tree. The register-port flops sit between two lockup latches.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -87,16 +87,20 @@ dict for {clock_name members} $groups {
   lappend core_groups [list [serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $ordered]
 }
 
-set sequence $port_units
+# The register-port flops go after the first clock gate's flops, so that every chain starts and ends on a core flop
+set sequence {}
 foreach group [lsort -real -index 0 $core_groups] {
-  set sequence [concat $sequence [lindex $group 1]]
+  foreach unit [lindex $group 1] { lappend sequence [list clk $unit] }
+  if {[llength $port_units]} {
+    foreach unit $port_units { lappend sequence [list reg_clk $unit] }
+    set port_units {}
+  }
 }
-set port_count [llength $port_units]
+set port_count [llength [lsearch -all -index 0 $sequence reg_clk]]
 
 # CHAINS
 set flop_count 0
-foreach unit $sequence { incr flop_count [llength $unit] }
-set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
+foreach entry $sequence { incr flop_count [llength [lindex $entry 1]] }
 
 set scan_enable [$block findNet scan_en]
 set lockup_master [[ord::get_db] findMaster $lockup_latch]
@@ -129,10 +133,12 @@ set chain_flops 0
 set previous_net [scan_port_net $block "scan_in\[0\]"]
 set previous_clock ""
 set lengths {}
-set unit_index 0
-foreach unit $sequence {
-  # A new chain starts once this one is full, between units only
-  if {$chain_flops >= $chain_length && $chain < $scan_chains - 1} {
+foreach entry $sequence {
+  lassign $entry clock_port unit
+  # A new chain starts once this one holds its share, between units only
+  set stitched [expr {[tcl::mathop::+ {*}$lengths 0] + $chain_flops}]
+  set between_core_flops [expr {$clock_port eq "clk" && $previous_clock eq "clk"}]
+  if {$between_core_flops && $stitched >= round(($chain + 1) * double($flop_count) / $scan_chains) && $chain < $scan_chains - 1} {
     lappend lengths $chain_flops
     end_chain $block $chain $previous_net [lindex $previous_unit end]
     incr chain
@@ -141,13 +147,11 @@ foreach unit $sequence {
   }
 
   set first [lindex $unit 0]
-  set clock_net [[$first findITerm CLK] getNet]
-  set clock_port [expr {$unit_index < $port_count ? "reg_clk" : "clk"}]
 
-  # A lockup latch on the register-port clock holds the last port flop's bit for half a cycle into the core flops
-  if {$previous_clock eq "reg_clk" && $clock_port eq "clk" && $chain_flops > 0} {
-    set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-    set latch_net [odb::dbNet_create $block scan_lockup_$chain]
+  # Where the chain changes clock, a lockup latch on the launching flop's clock holds its bit for half a cycle
+  if {$previous_clock ne "" && $previous_clock ne $clock_port && $chain_flops > 0} {
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$previous_clock]
+    set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$previous_clock]
     [$latch findITerm D] connect $previous_net
     [$latch findITerm CLK] connect [[[lindex $previous_unit end] findITerm CLK] getNet]
     [$latch findITerm Q] connect $latch_net
@@ -169,10 +173,9 @@ foreach unit $sequence {
   }
   set previous_unit $unit
   set previous_clock $clock_port
-  incr unit_index
 }
 
 lappend lengths $chain_flops
 end_chain $block $chain $previous_net [lindex $previous_unit end]
 
-puts "SCAN [expr {$chain + 1}] chains of $flop_count flops ($port_count register-port units first), lengths $lengths"
+puts "SCAN [expr {$chain + 1}] chains of $flop_count flops ($port_count register-port units behind lockup latches), lengths $lengths"

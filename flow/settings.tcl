@@ -54,6 +54,8 @@ set hold_band 1.62               ;# soft blockage along each pin edge, kept for 
 set macro_gap_y 4.32             ;# between the two register-file rows, and between stacked macros
 set end_inset 5.4                ;# core edge to the microcode and constant blocks
 
+set addsub_region {86.4 21.6}   ;# width and height of each add/subtract unit's region
+
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
