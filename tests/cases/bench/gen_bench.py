@@ -531,7 +531,7 @@ def main():
 
     program = arith_program(rng)
     words, constants = write_program("arith", program)
-    arith = messages_for(words, constants, [random_strings(rng) for _ in range(2)])
+    arith = messages_for(words, constants, [random_strings(rng) for _ in range(4)])
     write_vectors("arith", arith)
     print(f"arith: {len(words)} words, {len(constants)} constants, {len(arith[0]['values'])} values")
 
