@@ -232,8 +232,11 @@ def random_strings(rng):
 # ECHO PROGRAM
 # Sends r0 to r3 as loaded, then overwrites them, so that a message whose
 # strings were not written would show the filler instead of old values.
+# A message with r0 even first spends a few thousand cycles in a loop, so
+# that the next message reaches its OUT first and must wait for the order.
 
-ECHO_LAST_OUT = 4
+ECHO_LAST_OUT = 8
+ECHO_WAIT = 1000
 
 
 def echo_program(rng):
@@ -241,6 +244,12 @@ def echo_program(rng):
     marker = program.constant(rng.randrange(P))
     filler = program.constant(rng.randrange(2 * P))
     program.load(4, marker)
+    program.emit("CANON", dst=5, a=0, f0=0, f1=1)
+    program.emit("BRF", target="send", f0=1)
+    program.emit("LDC", k=0, imm=ECHO_WAIT)
+    program.label("wait")
+    program.emit("LOOP", target="wait", k=0)
+    program.label("send")
     for reg in range(4):
         if reg == 3:
             assert program.here() == ECHO_LAST_OUT
@@ -251,6 +260,8 @@ def echo_program(rng):
     return program
 
 
+# Random messages after the edges alternate odd and even r0, so that slow
+# and fast messages take turns.
 def echo_strings(rng):
     top = 2**STRING_BITS - 1
     multiple = top - top % P
@@ -260,7 +271,11 @@ def echo_strings(rng):
         [2 * P - 1, P + 1, 2**VALUE_BITS - 1, top - 2**256],
         [2 * P, 3 * P + 7, 1, multiple + (top % P)],
     ]
-    sets += [random_strings(rng) for _ in range(16)]
+    for index in range(16):
+        strings = random_strings(rng)
+        while (strings[0] % P) % 2 != (index + 1) % 2:
+            strings[0] = rng.getrandbits(STRING_BITS)
+        sets.append(strings)
     return sets
 
 
