@@ -268,12 +268,12 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
      - register file, microcode and constant memories, the register-port handshake
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register-port input registers, request, acknowledge and read-data registers
+     - the registered request, the synchronized acknowledge, ``reg_ack`` and ``reg_rdata``
      - everything in the core
 
 While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. An access that was already acknowledged completes normally, and an access that was waiting is acknowledged after the core leaves reset. A core reset abandons every message in the loader and the contexts and the point in the unloader, without an error bit. The memories keep their contents, so software only sets run again.
 
-While the register port is in reset, ``reg_ack`` is low and no access starts. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done.
+While the register port is in reset, ``reg_ack`` is low and no access starts. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done.
 
 Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge.
 

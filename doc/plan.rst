@@ -156,3 +156,63 @@ Register port
 -------------
 
 The inputs are registered by ``reg_clk`` flops at the port. Address, data and ``reg_we`` are loaded when ``reg_req`` rises and stay still while it is high. Only the registered request and the core's acknowledge cross, each through ``sync_2ff``. The core performs the access on the rising edge of its synchronized request, and raises its acknowledge with it. During a core reset the acknowledge may fall but not rise. ``reg_rdata`` is a ``reg_clk`` register loaded one cycle after the synchronized acknowledge rises, and ``reg_ack`` rises with it.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1, sized so that the standard cells of the synthesized netlist, each flop counted as its scan flop, plus the macros fill 66% of the core. It is fixed at RTL freeze. The floorplan script computes it from the netlist and finds every macro by its master and the generate indices in its name.
+
+- The register file forms a band across the middle. Copy A is the upper row and copy B the lower. Each limb has a column with its two halves side by side, the west one in MY and the east one in R0, so that their pin edges (all on the west side of the abstract, on M4) face a shared channel. The address, capture and write registers of the column sit in that channel.
+- Lane 0 and add/subtract unit 0 lie north of the band, lane 1 and unit 1 south of it.
+- The microcode macros lie at the west end, beside the loader and the input-stream pins. The constant macros lie at the east end, beside the unloader and the output-stream pins.
+- The register port, scan, clock and reset pins lie on the south edge near its centre.
+- Macros are placed in R0 or MY only, on a grid that keeps rows, sites and the pin tracks aligned. Rows stop a halo short of each macro, and a soft blockage along each pin edge keeps the placer out of the strip where hold buffers for the macro inputs may be needed.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre. The tree is built to a clock slew of about 85 ps at SS, which keeps the clock pins under 60 ps at typical. Clock gates (``clock_gate``, test enable from ``scan_en``) gate every slot register, digit register, staging and result register, and each unit's pipeline while idle. The wrapper opens the gate during reset so that a synchronous reset reaches the registers behind it.
+
+The 58 macro clock pins (48 on the register file, 10 on the other memories) are scheduled deliberately. Each is taken off the tree early, so that it arrives about 60 ps before the flops that launch its address and write data. The macros need 50 ps of input hold at every corner. With the offset, the hold check reads clock-to-output plus wire against 50 + 8 - 60 = -2 ps, so no hold buffers are needed on the 146 inputs of each register-file macro. The read path gains the same 60 ps: 218 ps clock-to-output plus about 90 ps of wire and multiplexer into the capture register, against 808 ps. The cost falls on setup into the macros, which is short because the launching registers sit in the channel.
+
+Targets at every corner: insertion delay at most 380 ps at every flop and macro clock pin, and skew among flops of one clock at most 60 ps. Port budgets count from the mean clock arrival at the registers, and the port registers sit on leaves near that mean.
+
+Power grid
+----------
+
+Rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9 for power only. The macros' supply pins are on M4, so M5 straps cross every macro. The block is fed at its M9 pins, where the chip grid joins it. The static drop must stay within 2% on each rail, with each register-file macro counted at 1.8 mW and each microcode or constant macro at 1.2 mW (estimates, since the SRAMs have no power model).
+
+Scan
+----
+
+Full scan with 16 chains. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. Within a chain, flops are ordered by clock gate, so that consecutive flops share a leaf and shift paths need few hold buffers. A chain crosses from ``reg_clk`` flops to ``clk`` flops only through a lockup latch, and no chain ends on a synchronizer's first stage. In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks come from the tester's scan clock at 10 ns and are timed as related, and every memory enable is held off.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - macro area
+     - 11,717 um2
+     - 24 x 8.36 x 33.6 + 4 x 16.72 x 42.0 + 6 x 16.72 x 21.6
+   * - digit loop
+     - 5 of 8 cycles
+     - operand select 1, multiplier 3, accumulate 1
+   * - lane throughput
+     - 78 cycles a product
+     - 78 word products, one a cycle, eight slots in turn
+   * - engine throughput
+     - 39 cycles a product
+     - two lanes
+   * - macro clock offset
+     - 60 ps early
+     - covers the 50 ps macro input hold and 8 ps of hold uncertainty
+   * - scan flop area
+     - 0.3645 um2
+     - SDFHx1 against 0.2916 um2 for DFFHQNx1, so sizing the outline with plain flops would misstate utilization by about 2,600 um2
