@@ -26,7 +26,8 @@ VALUE_BITS = 384
 
 class Program:
     def __init__(self):
-        self.code = []
+        self.code = {}
+        self.address = 0
         self.labels = {}
         self.constants = {}
 
@@ -36,29 +37,34 @@ class Program:
         self.constants[index] = value
         return index
 
+    def org(self, address):
+        self.address = address
+
     def label(self, name):
         assert name not in self.labels, name
-        self.labels[name] = len(self.code)
+        self.labels[name] = self.address
 
     def emit(self, op, target=None, **fields):
-        self.code.append((op, target, fields))
+        self.raw((op, target, fields))
 
-    def raw(self, word):
-        self.code.append((None, word, {}))
+    def raw(self, entry):
+        assert self.address not in self.code and self.address < 1024, self.address
+        self.code[self.address] = entry if isinstance(entry, tuple) else (None, entry, {})
+        self.address += 1
 
     def here(self):
-        return len(self.code)
+        return self.address
 
     def words(self):
         image = {}
-        for address, (op, target, fields) in enumerate(self.code):
+        for address, (op, target, fields) in self.code.items():
             if op is None:
                 image[address] = target
                 continue
             if target is not None:
                 fields = dict(fields, target=self.labels[target])
             image[address] = isa.encode(op, **fields)
-        assert len(image) <= 1024 and len(self.constants) <= 128
+        assert len(self.constants) <= 128
         return image
 
     # r[dst] = constant, since the zero flag never selects A
@@ -432,14 +438,16 @@ def arith_program(rng):
     emit("LOOP", target="outer", k=0)
     program.out(acc)
 
-    # CALL and RET four deep, order shown by doubling and adding
+    # CALL and RET four deep, order shown by doubling and adding. The
+    # subroutines lie in the other three microcode banks, the last at the top.
     acc = 20
     program.load(acc, c_zero)
     emit("CALL", target="sub1")
     emit("ADD", dst=acc, a=acc, bconst=1, b=c_one)
     program.out(acc)
-    emit("JMP", target="after_calls")
-    for depth in range(1, 5):
+    resume = program.here()
+    for depth, address in zip(range(1, 5), (0x100, 0x200, 0x300, 0x3fe)):
+        program.org(address)
         program.label(f"sub{depth}")
         emit("ADD", dst=acc, a=acc, b=acc)
         if depth % 2:
@@ -448,7 +456,8 @@ def arith_program(rng):
             emit("CALL", target=f"sub{depth + 1}")
             emit("ADD", dst=acc, a=acc, b=acc)
         emit("RET")
-    program.label("after_calls")
+    assert program.here() == 1024
+    program.org(resume)
 
     # FOP, every function on every input pair
     for fn in range(4):
