@@ -401,10 +401,17 @@ def arith_program(rng):
     emit("BRF", target="brf4", f0=5, neg=1)
     emit("ADD", dst=acc, a=acc, b=acc)
     program.label("brf4")
-    emit("JMP", target="jumped")
+    # JMP over an illegal word by way of the top of bank 0, so that the
+    # targets set most of their bits
+    emit("JMP", target="far")
     program.raw(ILLEGAL_WORD)
     program.label("jumped")
     program.out(acc)
+    resume = program.here()
+    program.org(0xfe)
+    program.label("far")
+    emit("JMP", target="jumped")
+    program.org(resume)
 
     # BIT under LOOP, across the step from one constant to the next
     acc, bit = 16, 17
