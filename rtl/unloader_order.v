@@ -22,7 +22,12 @@ module unloader_order (
   always @(*) begin
     entries_next = shifted;
     if (pushed) begin
-      entries_next[2 * remaining[1:0] +: 2] = push_ctx;
+      case (remaining[1:0])
+        2'd0: entries_next[1:0] = push_ctx;
+        2'd1: entries_next[3:2] = push_ctx;
+        2'd2: entries_next[5:4] = push_ctx;
+        default: entries_next[7:6] = push_ctx;
+      endcase
     end
   end
 
