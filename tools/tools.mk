@@ -28,3 +28,31 @@ $(SYNTH_DIR)/h2c_engine.v: tools/synth.tcl constraints/h2c_func.sdc $(RTL_SOURCE
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 	tools/cell_mix.sh $(SYNTH_DIR)/synth_cells.txt | tee $(SYNTH_DIR)/cell_mix.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# synthesis folder with copies of its inputs one level below.
+EQUIV_DIR = $(realpath $(SYNTH_DIR))/equiv
+SS_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+            SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+            AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+          $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram_256x64.lib fakeram7_128x64.lib)
+comma := ,
+
+.PHONY: equiv_synth
+equiv_synth: $(SYNTH_DIR)/h2c_engine.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	cp $(SYNTH_DIR)/h2c_engine.v $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'h2c_engine'" "verilog_design2_top: 'h2c_engine'" \
+	  "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: ['clk', 'reg_clk']" "control_rule: off" \
+	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
+	grep Verdict $(EQUIV_DIR)/equiv.log
