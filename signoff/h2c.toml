@@ -15,6 +15,19 @@ sdc = ["constraints/h2c_func.sdc"]
 name = "shift"
 sdc = ["constraints/h2c_shift.sdc"]
 
+# Scan ports carry no budget in the specification: a fifth of the period in func, and a fifth of the tester period in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
