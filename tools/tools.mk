@@ -15,6 +15,11 @@ export FLOW_THREADS := $(THREADS)
 # Runs a layout script with its log: $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
+# SIMULATION
+# Four-state runs, and runs from a random two-state start of the engine's registers
+SIM_RUN := $(SIM_TOOL) sim
+SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module h2c_engine
+
 # SYNTHESIS
 RTL_SOURCES := $(wildcard rtl/*.v rtl/*.vh)
 
