@@ -310,6 +310,26 @@ def sweep_program(rng):
 
 # ARITHMETIC PROGRAM
 
+# Write-port contention section, in instructions and loop counts
+FLOOD_LOOPS = 520       # 16 add/subtract operations a loop
+SWEEP_ROUNDS = 16
+LANE0_PRODUCTS = 9      # eight slots and the staging register
+LANE0_SPACING = 4       # operations between the lane 0 products
+LANE1_DELAY = 11        # loops of 8 operations before the lane 1 run
+LANE1_PRODUCTS = 10
+TAIL_LOOPS = 12
+
+
+# Only the last message has r3 odd, which gives it the lane products of the
+# contention section. Flipping bit 0 moves r3 by one, which changes its
+# parity unless r3 wraps at p.
+def arith_role(string, odd):
+    if (string % P) % 2 != int(odd):
+        string ^= 1
+    assert (string % P) % 2 == int(odd)
+    return string
+
+
 def arith_program(rng):
     program = Program()
     emit = program.emit
@@ -328,6 +348,78 @@ def arith_program(rng):
     edges = [(zero, c_zero), (one, c_one), (pm1, c_pm1), (tpm1, c_2pm1)]
     for reg, const in edges + [(preg, c_p), (pp1, c_pp1)]:
         program.load(reg, const)
+
+    # WRITE-PORT CONTENTION
+    # Add/subtract results take the write port ahead of the lanes, and lane 0
+    # ahead of lane 1. A lane 1 product can therefore finish while the one
+    # before it still waits in the write-back register, which takes every
+    # context flooding the adders and a lane 0 product finishing just after
+    # a lane 1 one. The first three messages only flood. The last, picked by
+    # an odd r3, fills lane 0, so that its next products go to lane 1 at the
+    # lane's own pace until lane 0 drains and takes some back. The lane 1 run
+    # starts four cycles later in each round, to meet lane 0 at every offset.
+    fillers = range(48, 56)
+    total = 62
+    program.load(total, c_zero)
+    emit("CANON", dst=56, a=3, f0=0, f1=1)
+    emit("JMP", target="contention")
+    program.label("contention_done")
+    resume = program.here()
+    program.org(0x110)
+    program.label("contention")
+
+    def flood(loops):
+        label = f"flood{program.here()}"
+        emit("LDC", k=1, imm=loops - 1)
+        program.label(label)
+        for dst in fillers:
+            emit("ADD", dst=dst, a=pm1, b=tpm1)
+            emit("SUB", dst=dst - 26, a=tpm1, b=pm1)
+        emit("LOOP", target=label, k=1)
+
+    def pause(count):
+        for index in range(count):
+            emit("ADD", dst=fillers[index % 8], a=pm1, b=tpm1)
+
+    emit("BRF", target="lane_products", f0=1)
+    flood(FLOOD_LOOPS)
+    emit("JMP", target="contention_done")
+
+    program.label("lane_products")
+    for shift in range(SWEEP_ROUNDS):
+        emit("CALL", target="lane0_fill")
+        emit("CALL", target=f"shift{shift}")
+        emit("CALL", target="lane1_run")
+    emit("JMP", target="contention_done")
+
+    for shift in reversed(range(SWEEP_ROUNDS)):
+        program.label(f"shift{shift}")
+        if shift:
+            emit("ADD", dst=fillers[shift % 8], a=pm1, b=tpm1)
+    emit("RET")
+
+    factors = [c_r2, c_rand, c_pm1, c_2pm1]
+    lane0 = range(30, 30 + LANE0_PRODUCTS)
+    lane1 = [*range(40, 48), *range(4, 10)][:LANE1_PRODUCTS]
+    assert len(lane0) <= 10 and len(lane1) == LANE1_PRODUCTS
+    program.label("lane0_fill")
+    for index, dst in enumerate(lane0):
+        emit("MUL", dst=dst, a=index % 4, bconst=1, b=factors[index % 3])
+        pause(LANE0_SPACING)
+    emit("RET")
+
+    program.label("lane1_run")
+    emit("LDC", k=1, imm=LANE1_DELAY - 1)
+    program.label("lane1_delay")
+    pause(8)
+    emit("LOOP", target="lane1_delay", k=1)
+    for index, dst in enumerate(lane1):
+        emit("MUL", dst=dst, a=(index + 1) % 4, bconst=1, b=factors[index % 4])
+    flood(TAIL_LOOPS)
+    for dst in [*lane0, *lane1]:
+        emit("ADD", dst=total, a=total, b=dst)
+    emit("RET")
+    program.org(resume)
 
     # MUL, every pair of edges, B from a register or a constant
     results = []
@@ -466,6 +558,10 @@ def arith_program(rng):
     assert program.here() == 1024
     program.org(resume)
 
+    program.out(total)
+    program.out(fillers[0])
+    program.out(fillers[0] - 26)
+
     # FOP, every function on every input pair
     for fn in range(4):
         for f1, f2 in ((6, 6), (6, 5), (5, 6), (5, 5)):
@@ -562,7 +658,10 @@ def main():
 
     program = arith_program(rng)
     words, constants = write_program("arith", program)
-    arith = messages_for(words, constants, [random_strings(rng) for _ in range(4)])
+    string_sets = [random_strings(rng) for _ in range(4)]
+    for index, strings in enumerate(string_sets):
+        strings[3] = arith_role(strings[3], index == len(string_sets) - 1)
+    arith = messages_for(words, constants, string_sets)
     write_vectors("arith", arith)
     print(f"arith: {len(words)} words, {len(constants)} constants, {len(arith[0]['values'])} values")
 
