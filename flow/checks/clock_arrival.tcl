@@ -167,14 +167,14 @@ puts [format "CHECK clock_arrival_hold %s 0.0 %s" [expr {$hold_slack eq "" ? "no
 # The note carries the worst rows by hold slack; the CSV holds all of them
 set commit "unknown"
 catch { set commit [exec git -C $project_dir rev-parse --short HEAD] }
-set source_name [string map [list $project_dir/ ""] [file normalize $database]]
+set source_name [string map [list $project_dir/ ""] $database]
 set ranked [lsort -real -index end [lmap row $rows {
   set holds [lmap index {7 12} { lindex $row $index }]
   set holds [lmap hold $holds { if {$hold eq ""} continue; set hold }]
   list $row [expr {[llength $holds] ? [tcl::mathfunc::min {*}$holds] : -1e9}]
 }]]
 
-proc cell {value} {
+proc figure {value} {
   if {$value eq ""} { return "none" }
   if {[string is integer -strict $value]} { return $value }
   format %.1f $value
@@ -218,15 +218,15 @@ foreach title [lrange $header 1 end] { puts $note "     - $title" }
 foreach entry [lrange $ranked 0 [expr {$excerpt_rows - 1}]] {
   set row [lindex $entry 0]
   lassign $row name launching capturing
-  puts $note "   * - ``[string map {u_reg_file. "" u_sequencer. "" .u_sram.u_macro ""} $name]``"
+  puts $note "   * - ``[string map {.u_sram.u_macro ""} $name]``"
   puts $note "     - $launching"
   puts $note "     - $capturing"
   foreach first {3 8} {
     lassign [lrange $row $first [expr {$first + 4}]] macro low high skew hold
-    puts $note "     - [cell $macro]"
-    puts $note "     - [cell $low] to [cell $high]"
-    puts $note "     - [cell $skew]"
-    puts $note "     - [cell $hold]"
+    puts $note "     - [figure $macro]"
+    puts $note "     - [figure $low] to [figure $high]"
+    puts $note "     - [figure $skew]"
+    puts $note "     - [figure $hold]"
   }
 }
 close $note
