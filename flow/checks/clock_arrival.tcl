@@ -157,7 +157,7 @@ puts "clock_arrival_pins: $complete of [llength $rows] macro clock pins with lau
 set passed [expr {[llength $rows] == 58 && $complete == 58}]
 if {!$passed} { incr misses }
 puts [format "CHECK clock_arrival_pins %d 58 %s" $complete [expr {$passed ? "PASS" : "FAIL"}]]
-puts "clock_arrival_hold: worst $hold_slack ps on the paths of $hold_pin in $hold_scene"
+puts "clock_arrival_hold: worst [expr {$hold_slack eq "" ? "none" : [format %.1f $hold_slack]}] ps on the paths of $hold_pin in $hold_scene"
 set passed [expr {$hold_slack ne "" && $hold_slack >= 0}]
 if {!$passed} { incr misses }
 puts [format "CHECK clock_arrival_hold %s 0.0 %s" [expr {$hold_slack eq "" ? "none" : [format %.1f $hold_slack]}] \
@@ -186,9 +186,20 @@ puts $note ""
 puts $note "Clock arrival at the macros"
 puts $note "==========================="
 puts $note ""
-puts $note "Each of the [llength $rows] macro clock pins is listed against the flops that exchange data with it. The launching flops are those whose outputs reach the pin's timed inputs through combinational logic alone, and the capturing flops are those that its outputs reach in the same way. Insertion is the clock latency of the rising edge, midway between the early and late arrival, so that the OCV derates do not count in it. Skew is the macro pin's insertion less the mean insertion of its flops, so a negative skew means that the macro is clocked first. Hold slack is the worst on the paths between the pin and its flops, in both directions, in the functional mode at each corner."
+puts $note "Each of the [llength $rows] macro clock pins is listed against the flops that exchange data with it. The launching flops are those whose outputs reach the pin's timed inputs through combinational logic alone, and the capturing flops are those that its outputs reach in the same way. Insertion is the clock latency of the rising edge, midway between the early and late arrival, so that the OCV derates do not count in it. Skew is the macro pin's insertion less the mean insertion of its flops, so a negative skew means that the macro is clocked first. Hold slack is the worst on the paths between the pin and its flops, in both directions, in the functional mode at each corner. The macros have one typical view, which serves at both corners, so every figure at a macro pin is an estimate."
 puts $note ""
-puts $note "The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
+foreach scene $table_scenes first {3 8} {
+  set skews [lmap row $rows { set value [lindex $row [expr {$first + 3}]]; if {$value eq ""} continue; set value }]
+  set holds [lmap row $rows { set value [lindex $row [expr {$first + 4}]]; if {$value eq ""} continue; set value }]
+  if {![llength $skews] || ![llength $holds]} continue
+  lappend summary [format "from %.1f to %.1f ps at %s, with a least hold slack of %.1f ps" \
+    [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [lindex [split $scene _] 0] [tcl::mathfunc::min {*}$holds]]
+}
+if {[info exists summary]} {
+  puts $note "In this run the skew runs [join $summary {, and }]."
+  puts $note ""
+}
+puts $note "We regenerate this note with ``make clock_arrival`` on the layout that is handed off. The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
 puts $note ""
 puts $note ".. list-table::"
 puts $note "   :header-rows: 1"
