@@ -216,3 +216,32 @@ Sizes and margins
    * - scan flop area
      - 0.3645 um2
      - SDFHx1 against 0.2916 um2 for DFFHQNx1, so sizing the outline with plain flops would misstate utilization by about 2,600 um2
+
+Verification
+------------
+
+The reference model in ``model/`` implements RFC 9380 for the suite and the lane's word-level product, and is checked against the RFC's G2 vectors and, where installed, against ``py_ecc``. The instruction-level model ``model/seqsim.py`` runs the microcode images with the semantics of the interface note, and the microprogram is checked on it against the reference for the RFC vectors, random messages and the edge inputs Q0 = Q1 and Q0 = -Q1.
+
+The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and this plan, and judges the engine at its ports only. Its six runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - the 500-product program in four contexts, the points, and ``cycles_per_product`` from the PERF registers
+   * - ``test=arith``
+     - every operation against the model, at the edges of its ranges, control flow in all four microcode banks, and a lane result that meets a full write-back register
+   * - ``test=streams``
+     - reduction of edge strings, back-pressure on both streams, early and missing ``in_last``
+   * - ``test=regport``
+     - every register, accesses at random clock phase, refused microcode and constant writes
+   * - ``test=resets``
+     - each reset at its minimum length, alone, together and in mid-traffic, an access and a beat in the first cycle after each, a core reset in each cycle of a transfer
+   * - ``test=boot``
+     - traffic waiting before the program is loaded, undefined operations and return-stack errors
+
+``make full-message`` runs nine messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight, and prints the message interval. Each unit also has a bench of its own under ``tests/unit/``.
+
+Two mutants drawn by sign-off change no output and survive every test. In the loader, the ``accept`` term of the string index update is redundant, because the only other state that accepts beats is entered with the beat count at 0 and never changes it there. In a slot, the clock-gate enable of digit q5 stuck at 1 loads q0 to q4 into q5 as well, but q5 is read only eight cycles after digit 5 is written, so every stray value is overwritten first.
