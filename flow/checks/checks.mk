@@ -1,6 +1,7 @@
 # OWN CHECKS
 # Targets that sign-off does not measure, on one layout database and the netlist written from it.
 # CHECK_DB names the database, for example CHECK_DB=build/pnr/3_cts.odb before the layout is final.
+# The database is never a prerequisite: a check must not start the layout flow, so a missing one fails.
 CHECK_DIR ?= build/checks
 CHECK_DB ?= $(PNR_DIR)/6_final.odb
 CHECK_SPEF ?=
@@ -34,7 +35,8 @@ own_checks:
 $(CHECK_DIR):
 	mkdir -p $@
 
-clock_check cell_check clock_arrival: %: $(CHECK_DB) flow/checks/%.tcl | $(CHECK_DIR)
+clock_check cell_check clock_arrival: %: flow/checks/%.tcl | $(CHECK_DIR)
+	@test -f $(CHECK_DB) || { echo "CHECK $* no-database $(CHECK_DB) FAIL"; exit 1; }
 	@$(CHECK_ENV) $(call pnr_run,flow/checks/$*.tcl,$(CHECK_DIR)/$*.log) > $(CHECK_DIR)/$*.out 2>&1; status=$$?; \
 	  $(call check_report,$(CHECK_DIR)/$*.out,$*); \
 	  $(call check_verdict,$(CHECK_DIR)/$*.out,$$status)
@@ -53,16 +55,23 @@ $(CELL_MODELS): $(KIT_MODELS)
 	mkdir -p $(@D)
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS) || exit 1; done > $@
 
-$(CHECK_DIR)/$(CHECK_STAGE).v: $(CHECK_DB) flow/checks/netlist.tcl | $(CHECK_DIR)
-	$(CHECK_ENV) CHECK_NETLIST=$@ $(call pnr_run,flow/checks/netlist.tcl,$(CHECK_DIR)/$(CHECK_STAGE)_netlist.log) \
-	  > /dev/null 2>&1 || { tail -n 5 $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log; rm -f $@; exit 1; }
+# Written again whenever the database is newer, which the recipe tests itself for the reason above
+.PHONY: check_netlist
+check_netlist: | $(CHECK_DIR)
+	@test -f $(CHECK_NETLIST) -o -f $(CHECK_DB) || { echo "CHECK netlist no-database $(CHECK_DB) FAIL"; exit 1; }
+	@if [ $(CHECK_NETLIST) = $(CHECK_DIR)/$(CHECK_STAGE).v ] && \
+	    { [ ! -f $(CHECK_NETLIST) ] || [ $(CHECK_DB) -nt $(CHECK_NETLIST) ] || [ flow/checks/netlist.tcl -nt $(CHECK_NETLIST) ]; }; then \
+	  echo "NETLIST $(CHECK_NETLIST) from $(CHECK_DB)"; \
+	  $(CHECK_ENV) CHECK_NETLIST=$(CHECK_NETLIST) $(call pnr_run,flow/checks/netlist.tcl,$(CHECK_DIR)/$(CHECK_STAGE)_netlist.log) \
+	    > /dev/null 2>&1 || { tail -n 5 $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log; rm -f $(CHECK_NETLIST); exit 1; }; \
+	fi
 
 # SIMULATIONS
 SIM_THREAD_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 SCAN_DIR = $(CHECK_DIR)/scan
 XPROP_DIR = $(CHECK_DIR)/xprop
 
-scan_sim: $(CHECK_NETLIST) $(CELL_MODELS) tests/scan/scan_tb.sv tests/scan/chains.py
+scan_sim: check_netlist $(CELL_MODELS) tests/scan/scan_tb.sv tests/scan/chains.py
 	@mkdir -p $(SCAN_DIR)
 	@python3 tests/scan/chains.py $(CHECK_NETLIST) $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.log 2>&1; status=$$?; \
 	  cat $(SCAN_DIR)/chains.log; test $$status -eq 0 || { echo "CHECK scan_chains no-chains - FAIL"; exit 1; }
@@ -72,7 +81,7 @@ scan_sim: $(CHECK_NETLIST) $(CELL_MODELS) tests/scan/scan_tb.sv tests/scan/chain
 	  $(call check_report,$(SCAN_DIR)/scan.log,scan_chains); \
 	  $(call check_verdict,$(SCAN_DIR)/scan.log,$$status)
 
-xprop_sim: $(CHECK_NETLIST) $(CELL_MODELS) tests/xprop/xprop_tb.sv $(wildcard rtl/*.v rtl/*.vh) $(wildcard tb/models/*.v)
+xprop_sim: check_netlist $(CELL_MODELS) tests/xprop/xprop_tb.sv $(wildcard rtl/*.v rtl/*.vh) $(wildcard tb/models/*.v)
 	@mkdir -p $(XPROP_DIR)
 	@printf '%s\n' tests/xprop/xprop_tb.sv +incdir+rtl $(sort $(wildcard rtl/*.v tb/models/*.v)) > $(XPROP_DIR)/rtl.f
 	@printf '%s\n' tests/xprop/xprop_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) > $(XPROP_DIR)/netlist.f
