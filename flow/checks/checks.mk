@@ -3,7 +3,7 @@
 # CHECK_DB names the database, for example CHECK_DB=build/pnr/3_cts.odb before the layout is final.
 # The database is never a prerequisite: a check must not start the layout flow, so a missing one fails.
 CHECK_DIR ?= build/checks
-CHECK_DB ?= $(PNR_DIR)/6_final.odb
+CHECK_DB ?= $(PNR_DIR)/5_final.odb
 CHECK_SPEF ?=
 CHECK_THREADS ?= 4
 CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
