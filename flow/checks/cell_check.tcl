@@ -24,7 +24,7 @@ proc physical_only {master} {
 # Hold repair names each buffer it inserts holdN, and delay cells (HB) serve only hold
 set cell_count 0
 set cell_area 0.0
-set physical_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set slvt_count 0
 set hold_count 0
@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[physical_only $master]} {
-    set physical_area [expr {$physical_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    }
     continue
   }
   incr cell_count
@@ -92,10 +94,10 @@ result slvt_cells $slvt_share $slvt_share_limit [expr {$cell_count > 0 && $slvt_
   "$slvt_count SLVT of $cell_count standard cells, taps and fillers left out"
 
 set starting [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
-set final [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
+set final [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 result utilization $starting $target [expr {$netlist_cells > 0 && abs($starting - $target) <= $utilization_tolerance}] \
-  [format "%.2f %% from the %d synthesized cells as scan flops and the macros on a core of %.1f um2; %.2f %% now, with every cell this database holds" \
+  [format "%.2f %% from the %d synthesized cells as scan flops and the macros on a core of %.1f um2; %.2f %% now, with taps and every added cell but fillers and decaps" \
     $starting $netlist_cells $core_area $final]
 
 if {$misses} {

@@ -7,7 +7,7 @@ import sys
 SCAN_FLOP = re.compile(r"SDFH[x0-9]+_ASAP7_75t_(L|SL|R)$")
 LOCKUP_LATCH = re.compile(r"DLLx[0-9]+_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"(BUF|HB[0-9])x[0-9a-z]+_ASAP7_75t_(L|SL|R)$")
-INVERTER = re.compile(r"INVx[0-9a-z]+_ASAP7_75t_(L|SL|R)$")
+INVERTER = re.compile(r"(INV|CKINVDC)x[0-9a-z]+_ASAP7_75t_(L|SL|R)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 # Data input and output of each cell that a chain may pass
