@@ -19,6 +19,8 @@ pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 # Four-state runs, and runs from a random two-state start of the engine's registers
 SIM_RUN := $(SIM_TOOL) sim
 SIM_RANDOM_START = --two-state=random:$(BENCH_SEED) --two-state-module h2c_engine
+# Thread options of a simulator run: $(call sim_threads,N)
+sim_threads = --threads $(1) --build-threads $(1)
 
 # SYNTHESIS
 RTL_SOURCES := $(wildcard rtl/*.v rtl/*.vh)
