@@ -67,7 +67,7 @@ check_netlist: | $(CHECK_DIR)
 	fi
 
 # SIMULATIONS
-SIM_THREAD_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+SIM_THREAD_OPTIONS = $(call sim_threads,$(CHECK_THREADS))
 SCAN_DIR = $(CHECK_DIR)/scan
 XPROP_DIR = $(CHECK_DIR)/xprop
 
