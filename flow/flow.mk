@@ -1,9 +1,17 @@
 # LAYOUT
 FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place floorplan_check
+STAGE_SCRIPTS := $(FLOW_SCRIPTS) flow/modes.tcl flow/report.tcl constraints/h2c_func.sdc constraints/h2c_shift.sdc
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: floorplan place cts route eco finish views route_check signoff floorplan_check
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/4_route.odb
+eco: $(PNR_DIR)/5_final.odb
+finish: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/h2c_engine.v constraints/h2c_func.sdc $(FLOW_SCRIPTS) \
                             flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -15,6 +23,55 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/place.tc
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
 	  -log $(PNR_DIR)/2_place_image.log flow/image.tcl
 
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAGE_SCRIPTS) flow/cts.tcl
+	$(call pnr_run,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAGE_SCRIPTS) flow/route.tcl
+	$(call pnr_run,flow/route.tcl,$(PNR_DIR)/4_route.log)
+
+# The change stage writes the final database and DEF
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_route.odb $(STAGE_SCRIPTS) flow/eco.tcl
+	$(call pnr_run,flow/eco.tcl,$(PNR_DIR)/5_eco.log)
+
+# GDS
+# The memories have no layout of their own and stay empty cells
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+    fakeregfile_128x64.lef fakeram_256x64.lef fakeram7_128x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_files=$(GDS_CELLS)" \
+	  -rd 'allow_empty=fake.*' > $(PNR_DIR)/6_gds.log 2>&1 || { tail -5 $(PNR_DIR)/6_gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/6_gds.log
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=final IMAGE_ROUTING=1 \
+	  openroad -no_splash -exit -threads $(THREADS) -log $(PNR_DIR)/6_final_image.log flow/image.tcl
+
+# HAND-OFF VIEWS
+# One session writes the abstract, netlist, constraints and parasitics, and one a corner writes each timing model
+views: $(PNR_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_run,flow/views.tcl,$(HANDOFF_DIR)/views.log)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call pnr_run,flow/timing_model.tcl,$(HANDOFF_DIR)/timing_model_$$corner.log) || exit 1; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/h2c_engine.gds
+	ls -l $(HANDOFF_DIR)
+
+# SIGN-OFF
+# The whole layout is built as far as the GDS, then judged by the sign-off command and by the own checks
+signoff: $(PNR_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
+	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
+	test "$$(cat build/signoff-full.status)" -eq 0
+
 # CHECKS
+# Router violations, unrouted nets and negative slack at SS and FF fail unless signoff/pending lists them
+ROUTE_CHECK_DB ?= $(PNR_DIR)/4_route.odb
+route_check: $(ROUTE_CHECK_DB) flow/route_check.tcl signoff/pending
+	ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(call pnr_run,flow/route_check.tcl,$(PNR_DIR)/route_check.log)
+
 floorplan_check: $(PNR_DIR)/2_place.odb
 	$(call pnr_run,flow/checks/floorplan_check.tcl,$(PNR_DIR)/floorplan_check.log)

@@ -4,4 +4,13 @@ set_thread_count $thread_count
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+# One corner unless the stage names several (slow, fast, typical) before sourcing this file
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] == 1} {
+  foreach lib [set ${corners}_libs] { read_liberty $lib }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
+  }
+}

@@ -7,6 +7,7 @@ set lib_dir $platform_dir/lib/NLDM
 set synth_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "$project_dir/build/synth"}]
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "$project_dir/build/pnr"}]
 set func_sdc $project_dir/constraints/h2c_func.sdc
+set shift_sdc $project_dir/constraints/h2c_shift.sdc
 
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
@@ -30,6 +31,10 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 foreach master $macro_masters { lappend slow_libs $lib_dir/$master.lib }
+
+# The FF and TT views have the same file names but for the corner. The memories have one view, used at every corner.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
 
 # The port driver is the only RVT cell; the smallest drives are left out for pin access
 set dont_use_cells {
@@ -77,3 +82,34 @@ set clock_layers M4-M7
 set place_density 0.72
 set scan_chains 16
 set lockup_latch DLLx1_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew 85                ;# ps at the register clock pins, at SS
+set clock_skew 50                ;# ps, the tree's own with a reserve for routing
+set trunk_layers M5-M6
+set trunk_min_span 40.0          ;# um; a free clock net this long that drives no register is trunk
+set macro_clock_lead 60          ;# ps ahead of the flops that launch a memory's inputs
+set macro_clock_skew 20          ;# ps among the memory clock pins
+set macro_head_buffer BUFx4_ASAP7_75t_L
+set macro_delay_step 25          ;# ps, about one head buffer at SS
+# The inputs that each memory clock pin samples
+set macro_clock_inputs {
+  rclk {ren_in raddr_in*}
+  wclk {wen_in waddr_in* wdata_in* wmask_in*}
+  clk {ce_in we_in addr_in* wd_in*}
+}
+
+# REPAIR
+set hold_margin 10               ;# ps, on estimated and global-route wires
+set eco_hold_margin 5            ;# ps, on extracted wires
+
+# ROUTE AND FILL
+set route_adjustment 0.25        ;# share of each layer held back from global routing
+set regfile_pin_strip 0.1        ;# um of M5 closed along the register-file pin edge
+# Each threshold flavour has its own fill, which must match the implant of the cells beside it
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
+}
