@@ -67,7 +67,7 @@ equiv_synth: $(SYNTH_DIR)/h2c_engine.v
 # The layout netlist against the RTL: scan held off, the scan outputs taken off both sides, and the
 # run started from both resets. EQUIV_DB names the layout; CI gives the last routed one.
 EQUIV_DB ?= $(PNR_DIR)/6_final.odb
-EQUIV_LAYOUT_DIR = $(realpath build)/equiv-layout
+EQUIV_LAYOUT_DIR = $(or $(realpath build),$(abspath build))/equiv-layout
 LIB_FLAGS = $(foreach lib,$(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz,--lib $(lib))
 
 .PHONY: equiv
