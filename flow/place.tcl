@@ -15,6 +15,11 @@ source $flow_dir/scan_stitch.tcl
 # The lockup latches exist from now on, so the constraints are read again to bound them
 read_sdc $func_sdc
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which the later repairs keep
+buffer_ports
+set_opt_config -keep_port_buffers 1
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -151,7 +151,8 @@ foreach entry $sequence {
   # Where the chain changes clock, a lockup latch on the launching flop's clock holds its bit for half a cycle
   if {$previous_clock ne "" && $previous_clock ne $clock_port && $chain_flops > 0} {
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$previous_clock]
-    set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$previous_clock]
+    # The net is named apart from the latch, since a netlist reader refuses a cell and a wire of one name
+    set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${previous_clock}_q]
     [$latch findITerm D] connect $previous_net
     [$latch findITerm CLK] connect [[[lindex $previous_unit end] findITerm CLK] getNet]
     [$latch findITerm Q] connect $latch_net
