@@ -59,6 +59,9 @@ set trunk_range [string map {- :} $trunk_layers]
 create_ndr -name clock_trunk -width "$trunk_range *2" -spacing "$trunk_range *2"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_slew -max_skew $clock_skew -apply_ndr none -clone_clock_gates
+# The builder aims its slew at the registers only; a long net above them, such as the register-port clock's
+# run from the south centre to its registers at the west end, gets buffers here
+repair_clock_nets
 estimate_parasitics -placement
 
 # TRUNK

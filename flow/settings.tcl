@@ -86,7 +86,7 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_slew 85                ;# ps at the register clock pins, at SS
+set clock_slew 75                ;# ps at the register clock pins, at SS, on estimated wires
 set clock_skew 50                ;# ps, the tree's own with a reserve for routing
 set trunk_layers M5-M6
 set trunk_min_span 40.0          ;# um; a free clock net this long that drives no register is trunk

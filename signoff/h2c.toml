@@ -50,3 +50,34 @@ reason = "scan chains are stitched after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of a chain segment for half a cycle where the chain changes clock"
+
+# The register port's request and the core's acknowledge each cross through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_ack", "u_reg_port.port_req"]
+reason = "four-phase handshake between reg_clk and clk, one synchronizer each way"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the register-port reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_addr", "u_reg_port.port_we", "u_reg_port.port_wdata"]
+reason = "held still while the request is high; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_registers.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "still since the access; reg_rdata loads it once the synchronized acknowledge rises"
