@@ -42,3 +42,66 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 
      - 21,460
+   * - cts-1
+     - before 7923e12
+     - clock tree
+     - -99
+     - -120
+     - +10.0
+     - 
+     - 
+     - 21,893
+   * - cts-2
+     - before 7923e12
+     - clock tree
+     - +18
+     - 0
+     - +10.0
+     - 
+     - 
+     - 22,732
+   * - cts-3
+     - 7923e12
+     - clock tree
+     - +22
+     - 0
+     - +9.7
+     - 
+     - 
+     - 22,666
+   * - route-1
+     - 7923e12
+     - detailed route, change stage, GDS
+     - +31
+     - 0
+     - +5.3
+     - 2,452 tracks on 2,386 edges
+     - 0 (4,589 before the M5 strip)
+     - 22,876
+   * - full-1
+     - 7923e12
+     - sign-off: FAIL
+     - +37
+     - 0
+     - +4.5
+     - 
+     - 0 beyond stock
+     - 22,945
+   * - cts-4
+     - ced8a54
+     - detailed route, change stage, GDS
+     - +13
+     - 0
+     - +2.8
+     - 1,434 tracks on 1,408 edges
+     - 0
+     - 22,834
+   * - full-message-1
+     - 0c97341
+     - RTL simulation, nine messages
+     - 
+     - 
+     - 
+     - 
+     - 
+     - interval 318,116 cycles
