@@ -170,6 +170,11 @@ The outline is a rectangle of about 1.4:1, sized so that the standard cells of t
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6964a21 with LANES = 2. From its synthesis the standard cells come to 20,229 um2 with every flop counted as its scan flop, and the macros to 11,717 um2. At 66% the core is 260.23 x 186.03 um (1.40:1), and the die, with 2.16 um between core and die edges, is 264.55 x 190.35 um, 50,356 um2. The outline is fixed at these figures. A later RTL change needs a reason from a report, a review finding or a failing test.
+
 Clock tree
 ----------
 
