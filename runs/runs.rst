@@ -105,3 +105,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 
      - interval 318,116 cycles
+   * - full-2
+     - ced8a54
+     - sign-off: PASS
+     - +20
+     - 0
+     - +0.1
+     - 
+     - 0 beyond stock
+     - 22,903
