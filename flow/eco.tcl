@@ -26,14 +26,13 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 puts [format "ECO before: worst setup %.1f ps, worst hold %.1f ps, %d slew, load or fanout violations" $setup $hold $limits]
 
 # REPAIR
-# Only a layout that misses something is changed, and only the cells and nets that the repair touches are routed
-# again. Hold counts as missed below its margin, since sign-off's own extraction reads a few ps less at FF.
-if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+# Only a layout that misses something is changed, and only the cells and nets that the repair touches are routed again
+if {$setup < 0 || $hold < 0 || $limits > 0} {
   remove_fillers
   global_route -start_incremental
   if {$limits > 0} { repair_design }
   if {$setup < 0} { repair_timing -setup -setup_margin 0 }
-  if {$hold < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {$hold < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
   detailed_placement
   global_route -end_incremental
   filler_placement $fill_cells

@@ -103,7 +103,7 @@ set macro_clock_inputs {
 
 # REPAIR
 set hold_margin 10               ;# ps, on estimated and global-route wires
-set eco_hold_margin 8            ;# ps, on the router's extraction, which reads about 3 ps more than sign-off's
+set eco_hold_margin 5            ;# ps, on extracted wires
 
 # ROUTE AND FILL
 set route_adjustment 0.25        ;# share of each layer held back from global routing
