@@ -64,31 +64,27 @@ equiv_synth: $(SYNTH_DIR)/h2c_engine.v
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
 	grep Verdict $(EQUIV_DIR)/equiv.log
 
-# The layout netlist against the RTL: scan held off, the scan outputs taken off both sides, and the
-# run started from both resets. EQUIV_DB names the layout; CI gives the last routed one.
+# The layout netlist against the RTL, in two proofs: the synthesized netlist against the RTL's reference
+# (equiv_synth), then the layout netlist against the synthesized one, with scan held off, the scan outputs
+# taken off both sides and both resets named. A direct proof of the routed netlist against the RTL ran out of
+# its 30 minutes; the two steps take about two. The clock tree clones clock gates, which the second proof allows.
 EQUIV_DB ?= $(PNR_DIR)/6_final.odb
 EQUIV_LAYOUT_DIR = $(or $(realpath build),$(abspath build))/equiv-layout
-LIB_FLAGS = $(foreach lib,$(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz,--lib $(lib))
 
 .PHONY: equiv
-equiv: $(EQUIV_DB) $(SYNTH_DIR)/h2c_engine.v
+equiv: $(EQUIV_DB) equiv_synth
 	rm -rf $(EQUIV_LAYOUT_DIR) && mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	CHECK_DB=$(EQUIV_DB) CHECK_NETLIST=$(EQUIV_LAYOUT_DIR)/in/layout.v \
 	  $(call pnr_run,flow/checks/netlist.tcl,$(EQUIV_LAYOUT_DIR)/netlist.log) > /dev/null
 	python3 tools/strip_scan_out.py $(EQUIV_LAYOUT_DIR)/in/layout.v $(EQUIV_LAYOUT_DIR)/in/netlist.v
-	$(SYNTH_TOOL) ref --top h2c_engine $(LIB_FLAGS) -I rtl -G LANES=$(LANES) --remove-port scan_out \
-	  --findings $(EQUIV_LAYOUT_DIR)/in/ref.findings -o $(EQUIV_LAYOUT_DIR)/in/ref.v $(sort $(wildcard rtl/*.v)) \
-	  > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -5 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
-	printf '%s\n' "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	python3 tools/strip_scan_out.py $(SYNTH_DIR)/h2c_engine.v $(EQUIV_LAYOUT_DIR)/in/synth.v
+	printf '%s\n' "input_paths:" "  - ['in/synth.v']" "  - ['in/netlist.v']" \
 	  "verilog_design1_top: 'h2c_engine'" "verilog_design2_top: 'h2c_engine'" \
 	  "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz,'$(lib)'))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "mode: replace" "golden_x: free" "cloned_gates: allow" \
 	  "clock: ['clk', 'reg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
 	  "reset: {rst_n: 0, reg_rst_n: 0}" "reset_cycles: 4" \
-	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" "budget_wall_s: 1800" \
 	  "report_json: 'report.json'" > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || { grep Verdict equiv.log; exit 1; }
 	grep Verdict $(EQUIV_LAYOUT_DIR)/equiv.log
