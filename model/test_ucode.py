@@ -326,6 +326,24 @@ class TimingTest(unittest.TestCase):
         _, estimate = self.chain(200, lanes=1)
         self.assertGreaterEqual(estimate.interval, 200 * 640 / 4)
 
+    # a spacing above the natural interval sets it, and 0 leaves it alone
+    def test_start_spacing(self):
+        trace, estimate = self.chain(10, messages=20)
+        natural = timing.steady_interval(estimate.finish).interval
+        spaced = timing.simulate(trace, 1, messages=20, start_spacing=5000)
+        self.assertAlmostEqual(timing.steady_interval(spaced.finish).interval, 5000, delta=1)
+        unspaced = timing.simulate(trace, 1, messages=20, start_spacing=0)
+        self.assertEqual(unspaced.finish, estimate.finish)
+        self.assertLess(natural, 5000)
+
+    def test_steady_window(self):
+        finish = [1000 * m + (500 if m < 7 else 0) for m in range(20)]
+        steady = timing.steady_interval(finish)
+        self.assertEqual((steady.first, steady.last), (7, 15))
+        self.assertEqual(steady.interval, 1000)
+        with self.assertRaises(ValueError):
+            timing.steady_interval(finish[:14])
+
 
 # HASH-TO-CURVE PROGRAM
 
@@ -404,6 +422,18 @@ class HashToCurveTest(unittest.TestCase):
         q0 = map_to_curve_simple_swu(Fp2(e0, e1))
         q1 = map_to_curve_simple_swu(Fp2(e2, e3))
         self.assertEqual(seqsim.point_values(result), affine(iso_map(add(E2_ISO, q0, q1))))
+
+    # windowed exponents with the maps' prelude and finish shared, still in 1,024 words
+    def test_windowed_program(self):
+        program = h2c_program.build(sqrt_window=2, fermat_window=3, shared_swu=True)
+        ucode, constants = program.assemble(), program.constant_image()
+        self.assertLessEqual(max(ucode), asm.UCODE_WORDS - 1)
+        rng = random.Random(5)
+        e0, e1 = rng.randrange(P), rng.randrange(P)
+        for strings in (strings_from_msg(b"abc"), [e0, e1, P - e0, P - e1], [0, 0, e0, e1]):
+            result = seqsim.run_message(ucode, constants, reduce_strings(strings))
+            self.assertEqual(seqsim.point_values(result), point_from_strings(strings))
+        self.assertLess(result.counts["MUL"], 6700)
 
     def test_same_sequence_for_every_message(self):
         first = self.run_strings([1, 2, 3, 4], trace=True)[1].trace

@@ -35,6 +35,9 @@ class F2:
     def __iter__(self):
         return iter((self.c0, self.c1))
 
+    def __getitem__(self, index):
+        return (self.c0, self.c1)[index]
+
 
 class Arith:
     """Fp and Fp2 operations on Montgomery-form values, written into a builder."""
@@ -448,9 +451,51 @@ def exponent_loop(f, name, bits, square, multiply, commit):
     b.loop(0, name)
 
 
+def window_digits(value, width):
+    digits = []
+    while value:
+        digits.append(value & ((1 << width) - 1))
+        value >>= width
+    return digits
+
+
+# Right to left in windows of width bits: bucket d collects the bases whose
+# window digit is d, so the squarings stay the only dependent chain. One bit
+# table a digit value tells whether a window holds that value. square(step, last)
+# writes the base itself on the last step, which the products have already read.
+def window_loop(f, name, digits, width, square, multiply):
+    b = f.b
+    tables = {d: f.program.bit_table(f"{name}.{d}", [int(x == d) for x in reversed(digits)])
+              for d in range(1, 2**width)}
+    b.ldc(0, len(digits) - 1)
+    b.label(name)
+    square(0, width == 1)
+    for d, table in tables.items():
+        b.bit(0, table, 0)
+        b.brf(f"{name}.skip{d}", 0, neg=1)
+        multiply(d)
+        b.label(f"{name}.skip{d}")
+    for step in range(1, width):
+        square(step, step == width - 1)
+    b.loop(0, name)
+
+
+# The product of bucket d to the power d, by running products from the top bucket
+def combine_buckets(buckets, multiply, into):
+    top = max(buckets)
+    running = total = buckets[top]
+    for d in range(top - 1, 0, -1):
+        running = multiply(running, buckets[d], None)
+        total = multiply(total, running, into if d == 1 else None)
+    return total
+
+
 # PROGRAM
 
-def build(clear=True):
+def build(clear=True, sqrt_window=1, fermat_window=1, shared_swu=False):
+    """sqrt_window and fermat_window above 1 run those exponents in right-to-left
+    windows. shared_swu runs each map's prelude and finish as one subroutine,
+    called once a map, which saves microcode words for the windows."""
     b = Builder()
     f = Arith(b)
     zero = [f.zero_reg]
@@ -501,16 +546,49 @@ def build(clear=True):
         f.sqr2(g, into=g)
     b.ret()
 
+    if shared_swu:
+        swu = SwuMap(f, 1, f.var2("swu_u"), f.var2("swu_u_raw"), (0, 1, 2, 3))
+        f.compact = True
+        prelude_fn = b.begin("swu_prelude", inputs=list(swu.u) + zero)
+        swu.prelude(z_into=pb[2])
+        b.ret()
+        swu_state = ("x_num", "x_other", "y_factor", "ratio_u", "ratio_v")
+        prelude_fn.outputs = [v for name in swu_state for v in getattr(swu, name)] + list(pb[2])
+        swu.acc = f.var2("swu_acc")
+        finish_fn = b.begin("swu_finish", inputs=[v for name in swu_state for v in getattr(swu, name)]
+                            + list(swu.acc) + list(swu.u_raw) + list(pb[2]) + zero,
+                            outputs=flat(pb))
+        swu.x_den = pb[2]
+        swu.finish(into=pb)
+        b.ret()
+
     main = b.begin("main")
     raw = [Var(f"r{i}", pinned=i) for i in range(4)]
     main.inputs = raw
     f.compact = True
     b.sub(raw[0], raw[0], into=f.zero_reg)
-    mont = [f.mul(raw[i], f.r2) for i in range(4)]
-    maps = [SwuMap(f, 0, F2(mont[0], mont[1]), F2(raw[0], raw[1]), (0, 1, 2, 3)),
-            SwuMap(f, 1, F2(mont[2], mont[3]), F2(raw[2], raw[3]), (4, 5, 6, 7))]
-    for m, point in zip(maps, (pa, pb)):
-        m.prelude(z_into=point[2])
+    if shared_swu:
+        # map 0 is copied out of the subroutine's registers, map 1 stays in them
+        for i in range(2):
+            f.mul(raw[i], f.r2, into=swu.u[i])
+        b.call(prelude_fn)
+        first = SwuMap(f, 0, None, F2(raw[0], raw[1]), (0, 1, 2, 3))
+        for name in swu_state:
+            setattr(first, name, f.move2(getattr(swu, name)))
+        first.x_den = f.move2(pb[2])
+        for i in range(2):
+            f.mul(raw[2 + i], f.r2, into=swu.u[i])
+        b.call(prelude_fn)
+        second = SwuMap(f, 1, None, F2(raw[2], raw[3]), (0, 1, 2, 3))
+        for name in swu_state:
+            setattr(second, name, getattr(swu, name))
+        maps = [first, second]
+    else:
+        mont = [f.mul(raw[i], f.r2) for i in range(4)]
+        maps = [SwuMap(f, 0, F2(mont[0], mont[1]), F2(raw[0], raw[1]), (0, 1, 2, 3)),
+                SwuMap(f, 1, F2(mont[2], mont[3]), F2(raw[2], raw[3]), (4, 5, 6, 7))]
+        for m, point in zip(maps, (pa, pb)):
+            m.prelude(z_into=point[2])
 
     # exponent base conj(x) x^11 = N(x) x^10 with x = u v^15, and x^7 v^7
     for m, g in zip(maps, powers):
@@ -529,29 +607,70 @@ def build(clear=True):
         m.next_base = f.var2(f"next_base{m.index}")
 
     # sqrt_ratio exponent, both maps in one loop
-    a_bits = bits_of(SQRT_A)
-    assert a_bits[-1] == 1
+    if sqrt_window == 1:
+        a_bits = bits_of(SQRT_A)
+        assert a_bits[-1] == 1
 
-    def square():
-        for m in maps:
-            f.sqr2(m.base, into=m.next_base)
+        def square():
+            for m in maps:
+                f.sqr2(m.base, into=m.next_base)
 
-    def multiply():
+        def multiply():
+            for m in maps:
+                f.mul2(m.acc, m.base, into=m.acc)
+
+        def commit():
+            for m in maps:
+                f.move2(m.next_base, into=m.base)
+
+        f.compact = False
+        exponent_loop(f, "sqrt_exp", a_bits[:-1], square, multiply, commit)
+        f.compact = True
         for m in maps:
             f.mul2(m.acc, m.base, into=m.acc)
-
-    def commit():
+    else:
+        digits = window_digits(SQRT_A, sqrt_window)
         for m in maps:
-            f.move2(m.next_base, into=m.base)
+            m.buckets = {1: m.acc}
+            for d in range(2, 2**sqrt_window):
+                bucket = f.var2(f"bucket{m.index}.{d}")
+                b.add(f.zero_reg, f.one_mont, into=bucket.c0)
+                f.move(f.zero_reg, into=bucket.c1)
+                m.buckets[d] = bucket
 
-    f.compact = False
-    exponent_loop(f, "sqrt_exp", a_bits[:-1], square, multiply, commit)
-    f.compact = True
-    for m in maps:
-        f.mul2(m.acc, m.base, into=m.acc)
+        def square(step, last):
+            for m in maps:
+                f.sqr2(m.next_base if step else m.base, into=m.base if last else m.next_base)
 
-    for m, point in zip(maps, (pa, pb)):
-        m.finish(into=point)
+        def multiply(d):
+            for m in maps:
+                f.mul2(m.buckets[d], m.base, into=m.buckets[d])
+
+        f.compact = False
+        window_loop(f, "sqrt_exp", digits[:-1], sqrt_window, square, multiply)
+        f.compact = True
+        for m in maps:
+            top = m.buckets[digits[-1]]
+            f.mul2(top, m.base, into=top)
+            m.acc = combine_buckets(m.buckets, f.mul2, swu.acc if shared_swu and m is maps[1] else None)
+
+    if shared_swu:
+        for i in range(2):
+            f.move(raw[2 + i], into=swu.u_raw[i])
+        if maps[1].acc is not swu.acc:
+            f.move2(maps[1].acc, into=swu.acc)
+        b.call(finish_fn)
+        move_point(f, pb, pa)
+        f.move2(maps[0].x_den, into=pb[2])
+        for name in swu_state:
+            f.move2(getattr(maps[0], name), into=getattr(swu, name))
+        f.move2(maps[0].acc, into=swu.acc)
+        for i in range(2):
+            f.move(raw[i], into=swu.u_raw[i])
+        b.call(finish_fn)
+    else:
+        for m, point in zip(maps, (pa, pb)):
+            m.finish(into=point)
     b.bit(CURVE_FLAG, f.zero, 1)
     b.call(add_fn)
     iso_map(f, pa, into=pb)
@@ -566,16 +685,34 @@ def build(clear=True):
     x_scaled = f.mul2(x, f.conj2(z))
     y_scaled = f.mul2(y, f.conj2(z))
     norm = f.norm(z)
-    fermat_bits = bits_of(FERMAT)
-    assert fermat_bits[0] == 1 and fermat_bits[-1] == 1
-    acc = f.move(norm, Var("inv_acc"))
-    base = f.mul(norm, norm, Var("inv_base"))
-    next_base = Var("inv_next_base")
-    exponent_loop(f, "fermat", fermat_bits[1:-1],
-                  lambda: f.mul(base, base, next_base),
-                  lambda: f.mul(acc, base, acc),
-                  lambda: f.move(next_base, base))
-    inverse = f.mul(acc, base)
+    if fermat_window == 1:
+        fermat_bits = bits_of(FERMAT)
+        assert fermat_bits[0] == 1 and fermat_bits[-1] == 1
+        acc = f.move(norm, Var("inv_acc"))
+        base = f.mul(norm, norm, Var("inv_base"))
+        next_base = Var("inv_next_base")
+        exponent_loop(f, "fermat", fermat_bits[1:-1],
+                      lambda: f.mul(base, base, next_base),
+                      lambda: f.mul(acc, base, acc),
+                      lambda: f.move(next_base, base))
+        inverse = f.mul(acc, base)
+    else:
+        # N^(p - 2) = N * (N^2)^((p - 2) / 2), since p - 2 is odd
+        assert FERMAT & 1
+        digits = window_digits(FERMAT >> 1, fermat_window)
+        base = f.mul(norm, norm, Var("inv_base"))
+        next_base = Var("inv_next_base")
+        buckets = {1: f.move(norm, Var("inv_bucket.1"))}
+        for d in range(2, 2**fermat_window):
+            buckets[d] = b.add(f.zero_reg, f.one_mont, into=Var(f"inv_bucket.{d}"))
+        window_loop(f, "fermat", digits[:-1], fermat_window,
+                    lambda step, last: f.mul(next_base if step else base,
+                                             next_base if step else base,
+                                             base if last else next_base),
+                    lambda d: f.mul(buckets[d], base, buckets[d]))
+        top = buckets[digits[-1]]
+        f.mul(top, base, top)
+        inverse = combine_buckets(buckets, f.mul, None)
     values = [f.mul(v, inverse) for v in (x_scaled.c0, x_scaled.c1, y_scaled.c0, y_scaled.c1)]
     values = [b.canon(f.mul(v, f.one), 0, 1) for v in values]
     for i, v in enumerate(values):

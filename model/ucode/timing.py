@@ -15,6 +15,7 @@ FLAG_WRITERS = ("CANON", "BIT")
 FLAG_READERS = ("CANON", "CMOV", "BIT", "BRF", "FOP", "DONE")
 
 Timing = namedtuple("Timing", "lanes messages finish interval cycles_per_product products")
+Steady = namedtuple("Steady", "interval first last spread")
 
 
 def critical_path(trace):
@@ -67,18 +68,21 @@ class ContextState:
         self.last_write = 0
 
 
-def simulate(trace, lanes, messages=12, spacing=0, stagger=0, oldest_first=False):
+def simulate(trace, lanes, messages=12, spacing=0, stagger=0, oldest_first=False,
+             start_spacing=0):
     """Issue the same instruction trace for a stream of messages on four contexts.
     spacing, when set, also keeps each lane's product starts that many cycles apart.
     stagger spaces the first four starts at least that far apart. oldest_first
     gives the issue slot to the oldest message that can go, in place of
-    round-robin."""
+    round-robin. start_spacing holds the loader's take of a message's first beat
+    until that many cycles after the previous one."""
     steps = [(step.name, step.dst, step.sources, step.last) for step in trace]
     lane_units = [Lane() for _ in range(lanes)]
     contexts = [ContextState() for _ in range(CONTEXTS)]
     order = []  # contexts in message order, for OUT
     out_credit = 0
     loader_free = 0
+    last_begin = None
     next_message = 0
     finish = {}
     start_time = {}
@@ -86,13 +90,16 @@ def simulate(trace, lanes, messages=12, spacing=0, stagger=0, oldest_first=False
     turn = 0
 
     def load(now):
-        nonlocal loader_free, next_message
+        nonlocal loader_free, last_begin, next_message
         while next_message < messages:
             idle = [i for i, c in enumerate(contexts) if c.position is None and c.message is None]
             if not idle:
                 return
             context = contexts[idle[0]]
             begin = max(now, loader_free)
+            if start_spacing and last_begin is not None:
+                begin = max(begin, last_begin + start_spacing)
+            last_begin = begin
             loader_free = begin + LOAD_CYCLES
             if next_message < CONTEXTS:
                 loader_free = max(loader_free, next_message * stagger)
@@ -184,3 +191,17 @@ def simulate(trace, lanes, messages=12, spacing=0, stagger=0, oldest_first=False
     interval = (ordered[last] - ordered[first]) / (last - first)
     products = sum(1 for step in trace if step.name == "MUL")
     return Timing(lanes, messages, ordered, interval, interval / products, products)
+
+
+def steady_interval(finish, warm_up=8, tail=4):
+    """Mean spacing of completions after warm_up messages, leaving out the last tail,
+    which run with fewer messages behind them. Both ends fall on whole groups of four,
+    and spread gives the least and greatest group mean inside the window."""
+    first = warm_up - 1
+    last = len(finish) - tail - 1
+    last -= (last - first) % CONTEXTS
+    if last - first < 2 * CONTEXTS:
+        raise ValueError(f"{len(finish)} messages leave no steady window after {warm_up}")
+    groups = [(finish[i + CONTEXTS] - finish[i]) / CONTEXTS for i in range(first, last, CONTEXTS)]
+    interval = (finish[last] - finish[first]) / (last - first)
+    return Steady(interval, first, last, (min(groups), max(groups)))
