@@ -49,16 +49,52 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_final.odb flow/gds.py
 	  openroad -no_splash -exit -threads $(THREADS) -log $(PNR_DIR)/6_final_image.log flow/image.tcl
 
 # HAND-OFF VIEWS
-# One session writes the abstract, netlist, constraints and parasitics, and one a corner writes each timing model
-views: $(PNR_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl
+# One session writes the abstract, the pin and scan tables, the netlist, the constraints and the parasitics, one a
+# corner writes each timing model, and one with every corner the port clock latencies. The clock-arrival check
+# then hands off its table.
+VIEW_CORNERS := slow typical fast
+VIEW_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef \
+  CHECK_DIR=$(HANDOFF_DIR)/checks
+# Runs a view script quietly, showing its result lines or the end of its log: $(call view_run,SCRIPT,LOG)
+view_run = $(call pnr_run,$(1),$(2)) > /dev/null 2>&1 || { tail -n 5 $(2); exit 1; }; grep -E '^(VIEWS|PORT CLOCK) ' $(2) || true
+
+views: $(PNR_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl $(wildcard flow/views/*.tcl)
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_run,flow/views.tcl,$(HANDOFF_DIR)/views.log)
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(call pnr_run,flow/timing_model.tcl,$(HANDOFF_DIR)/timing_model_$$corner.log) || exit 1; \
+	@$(VIEW_ENV) $(call view_run,flow/views.tcl,$(HANDOFF_DIR)/views.log)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "timing model at $$corner"; \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(call view_run,flow/timing_model.tcl,$(HANDOFF_DIR)/timing_model_$$corner.log); \
 	done
+	@$(VIEW_ENV) $(call view_run,flow/views/port_clocks.tcl,$(HANDOFF_DIR)/port_clocks.log)
+	@HANDOFF_DIR=$(HANDOFF_DIR) $(MAKE) --no-print-directory clock_arrival CHECK_THREADS=$(THREADS) \
+	  CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef CHECK_DIR=$(HANDOFF_DIR)/checks
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/h2c_engine.gds
 	ls -l $(HANDOFF_DIR)
+
+# The abstract and the timing models are committed as generated views, which sign-off holds to a rebuild
+COMMITTED_VIEWS := h2c_engine.lef h2c_engine_ss.lib h2c_engine_tt.lib h2c_engine_ff.lib
+.PHONY: views_commit view_check
+views_commit:
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(HANDOFF_DIR)/$$view views/ || exit 1; done
+
+# The port slacks through each timing model against those of the routed block with its parasitics, at SS and FF.
+# MODEL_DIR names other models to check against the same layout.
+VIEW_CHECK_DIR ?= $(HANDOFF_DIR)/model_check
+MODEL_DIR ?= $(HANDOFF_DIR)
+MODEL_TOLERANCE := 2.0
+view_check:
+	@test -f $(PNR_DIR)/5_final.odb || { echo "CHECK model_ports no-database $(PNR_DIR)/5_final.odb FAIL"; exit 1; }
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in slow fast; do \
+	  for view in routed model; do \
+	    CHECK_VIEW=$$view VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) MODEL_DIR=$(MODEL_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) \
+	      $(call pnr_run,flow/views/model_check.tcl,$(VIEW_CHECK_DIR)/$${view}_$$corner.log) > /dev/null 2>&1 \
+	      || { tail -n 5 $(VIEW_CHECK_DIR)/$${view}_$$corner.log; echo "CHECK model_ports no-result - FAIL"; exit 1; }; \
+	  done; \
+	done
+	@tclsh flow/views/model_compare.tcl $(VIEW_CHECK_DIR) $(MODEL_TOLERANCE) ss ff > $(VIEW_CHECK_DIR)/compare.log; \
+	  status=$$?; cat $(VIEW_CHECK_DIR)/compare.log; exit $$status
 
 # SIGN-OFF
 # The whole layout is built as far as the GDS, then judged by the sign-off command and by the own checks

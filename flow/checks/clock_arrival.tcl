@@ -1,3 +1,5 @@
+# The corner set-up reads the SPEF through the layout scripts' read_parasitics, which only load.tcl defines
+if {[info commands read_parasitics] eq ""} { proc read_parasitics {spef} { read_spef $spef } }
 source [file join [file dirname [info script]] corners.tcl]
 
 set table_scenes {SS_func FF_func}
@@ -137,6 +139,12 @@ foreach row $rows {
 }
 close $csv
 puts "ARRIVAL wrote [llength $rows] rows to $csv_path"
+# The hand-off folder gets a copy under the block's name
+if {[info exists ::env(HANDOFF_DIR)] && $::env(HANDOFF_DIR) ne ""} {
+  file mkdir $::env(HANDOFF_DIR)
+  file copy -force $csv_path $::env(HANDOFF_DIR)/${design}_clock_arrival.csv
+  puts "ARRIVAL copied the table to $::env(HANDOFF_DIR)/${design}_clock_arrival.csv"
+}
 
 # SUMMARY
 # A row misses when its macro has no launching flop or a scene gave it no hold slack
@@ -199,7 +207,7 @@ if {[info exists summary]} {
   puts $note "In this run the skew runs [join $summary {, and }]."
   puts $note ""
 }
-puts $note "We regenerate this note with ``make clock_arrival`` on the layout that is handed off. The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
+puts $note "We regenerate this note with ``make clock_arrival`` on the layout that is handed off. The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below, and ``make views`` hands it off as ``h2c_engine_clock_arrival.csv``. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
 puts $note ""
 puts $note ".. list-table::"
 puts $note "   :header-rows: 1"
