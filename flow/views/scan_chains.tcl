@@ -119,7 +119,7 @@ puts $note ".. list-table:: Scan chains in shift mode"
 puts $note "   :header-rows: 1"
 puts $note ""
 puts $note "   * - chain"
-foreach title {"scan in" "scan out" length "clk flops" "reg_clk flops" "lockup latch"} { puts $note "     - $title" }
+foreach title {"scan in" "scan out" length "clk flops" "reg_clk flops" inverts "lockup latch"} { puts $note "     - $title" }
 foreach row $chain_rows {
   lassign $row chain scan_in scan_out flops core_flops port_flops inverting first last latches
   puts $note "   * - $chain"
@@ -128,6 +128,7 @@ foreach row $chain_rows {
   puts $note "     - $flops"
   puts $note "     - $core_flops"
   puts $note "     - $port_flops"
+  puts $note "     - $inverting"
   puts $note "     - [expr {[llength $latches] ? [join [lmap latch $latches { string map {" after" "`` after"} "``$latch" }] {, }] : "none"}]"
 }
 close $note
