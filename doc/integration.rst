@@ -1,39 +1,62 @@
 Integration notes
 =================
 
-Chamaeleon-H2C is delivered as one hardened ASAP7 block, ``h2c_engine``, with 34 SRAM macros inside. The signature accelerator places 16 copies beside its pairing units. These notes give what the chip needs to place, connect, time and start the block. The ports and registers are specified in the interface note.
+Chamaeleon-H2C is delivered as one hardened ASAP7 block, ``h2c_engine``, with 34 SRAM macros inside. The signature accelerator places 16 copies beside its pairing units. These notes give what the chip needs to place, connect, time, clock, power and start the block. The ports and registers are specified in the interface note.
+
+Every table below that is included from a ``handoff_*.rst`` file is written by ``make views`` from the routed layout, so it follows the layout when the layout is rebuilt. The memories have a single typical timing view, used at every corner, and no power model, so every figure that rests on an SRAM (its clock arrival, the hold slack at its pins and its share of the power) is an estimate.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/handoff/``:
+``make views`` writes the hand-off views of the layout in ``PNR_DIR`` (``build/pnr``) into ``HANDOFF_DIR`` (``build/handoff``). It builds the layout first where it is out of date. For the views of a layout that must not be rebuilt, mark its GDS as old: ``make -o $PNR_DIR/6_final.gds views PNR_DIR=... HANDOFF_DIR=...``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+   * - layout, as signed off
      - ``h2c_engine.gds``
    * - abstract with the pin order
      - ``h2c_engine.lef``
+   * - pin table (name, direction, edge, layer, offset)
+     - ``h2c_engine_pins.csv``
    * - timing models at SS, TT and FF
-     - ``h2c_engine_SS.lib``, ``h2c_engine_TT.lib``, ``h2c_engine_FF.lib``
+     - ``h2c_engine_ss.lib``, ``h2c_engine_tt.lib``, ``h2c_engine_ff.lib``
+   * - constraints the models were written from
+     - ``h2c_engine_model.sdc``
    * - scan-inserted netlist
      - ``h2c_engine.v``
+   * - scan description, by chain and in shift order
+     - ``h2c_engine_scan.csv``, ``h2c_engine_scan_order.csv``
    * - parasitics
-     - ``h2c_engine_<corner>.spef``
+     - ``h2c_engine.spef``
    * - constraints by mode
-     - ``h2c_func.sdc``, ``h2c_shift.sdc``
+     - ``h2c_engine_func.sdc``, ``h2c_engine_shift.sdc``
    * - clock-arrival table
-     - ``clock_arrival.csv``
+     - ``h2c_engine_clock_arrival.csv``
+   * - clock latency of the port registers
+     - ``h2c_engine_port_clocks.csv``
 
-Each timing model is written in a session with only its own corner loaded, from constraints without the driving-cell lines, so that the fast model carries the fast clock-to-output. The SRAMs have only a typical timing view, and every figure that rests on them is an estimate.
+Beside them it leaves the logs of its sessions (``views.log``, ``timing_model_slow.log``, ``timing_model_typical.log``, ``timing_model_fast.log``, ``port_clocks.log``) and the clock-arrival check's own files in ``checks/``. It also writes the included tables of these notes and the clock-arrival note. The abstract and the three timing models are committed in ``views/`` as generated views (``make views_commit`` copies them there), and sign-off compares the committed copies with a rebuild. The netlist, the parasitics and the GDS are not committed.
+
+The netlist is the routed one without fill, decap and tap cells, which carry no logic. The kit has one set of extraction rules, so the one SPEF file serves SS, TT and FF. The constraints are written flat from the layout for each mode, with the port budgets referred to the register that the budgets name (see below).
+
+Timing models
+-------------
+
+Each model is written in a session with only its own corner loaded, from the functional constraints without their driving cells, so that the fast model carries the fast clock-to-output and no port driver is counted into the arcs. The models contain the clock tree, so the chip adds no latency of its own for the block. Their setup and hold arcs already include the block's 5% OCV derate, while their clock-to-output arcs take the derate of the session that reads them, so the chip must time with the same derate. The writer leaves out exceptions with ``-through`` or ``-to``. The block has such exceptions only inside it, on the register-port crossing, so none of them touches a port path.
+
+``make view_check`` holds the models to the layout. It times the stream and register-port data ports (``in_*``, ``out_*`` and ``reg_*`` but the clock and reset) once through the routed netlist with its parasitics and once through each model in a small wrapper, at SS and FF, with the same port constraints in both. It fails when a setup or hold slack differs by more than 2 ps. The port delays count from the clock edge at the clock port in both sessions, since the model cannot name an inner register, so those slacks are not the block's budgets.
 
 Placement and pins
 ------------------
 
-The input stream's pins are on the west edge and the output stream's on the east edge. The register port, scan, clock and reset pins are on the south edge near its centre. The expander should sit against the west edge, since the input budget assumes it is adjacent. Signals use M1 to M7, so the chip may route over the block on M8 and M9 only where its own power mesh allows. The block's supply is fed at its M9 straps, where the chip grid joins it. The block holds its own static drop to 2% a rail from those straps, so the chip grid's drop up to them adds to it and must be budgeted at the chip level.
+The input stream's pins are on the west edge and the output stream's on the east edge. The register port, scan, clock and reset pins are on the south edge. The expander should sit against the west edge, since the input budget assumes it is adjacent. Offsets are taken at the centre of each pin, from the die's south-west corner, along x on the south edge and along y on the west and east edges.
+
+.. include:: handoff_pins.rst
+
+Signals use M1 to M7, so the chip may route over the block on M8 and M9 only where its own power mesh allows.
 
 Clocks and timing budgets
 -------------------------
@@ -54,7 +77,22 @@ Clocks and timing budgets
      - ``reg_clk``, 4 ns
      - 1.8 ns (45%)
 
-Budgets count from the mean clock arrival at the block's port registers, which sit on leaves near that mean. ``clk`` and ``reg_clk`` are asynchronous in functional mode. In shift mode both come from the tester's scan clock at 10 ns.
+Budgets count from the mean clock arrival over the flops of the clock. The constraints name the flop whose arrival lies nearest that mean at every corner, and the flat SDC of each mode carries it as the reference pin of every port delay. ``clk`` and ``reg_clk`` are asynchronous in functional mode. In shift mode both come from the tester's scan clock at 10 ns.
+
+The chip builds its own clock tree to the 16 ``clk`` and ``reg_clk`` ports. The table gives the latency from each clock port to the block's port registers (the flops that capture an input port or launch an output port through logic alone) and to all its flops, midway between the early and late arrival and with the constraints' driver on the port. The budgets count from the mean latency of all the flops, so a chip register that exchanges data with a port meets them when its own clock arrives about that long after the edge at the block's clock port. The spread is that of all the flops of the clock inside the block.
+
+.. include:: handoff_clocks.rst
+
+The macro clock pins are taken off the tree ahead of their flops on purpose. The clock-arrival note lists each macro clock pin against the flops that exchange data with it, with insertion, skew and hold slack at SS and FF.
+
+Power
+-----
+
+The block is fed at its M9 straps, which run the full height of the core and are its supply pins. The chip grid joins them there. The M8 and M9 straps are the block's own power layers (rails on M1 and M2, straps on M5 to M7 below them), and the memories get M5 straps across their M4 supply pins.
+
+.. include:: handoff_supply.rst
+
+The current of a strap is the block's current shared evenly over the straps of its net. The sign-off's IR analysis writes a current for every segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), but no such files were kept from the last whole sign-off, so the share of each strap rests on the total alone. The power counts each register-file macro at 1.8 mW and each microcode or constant macro at 1.2 mW, the estimates of the specification, since the SRAMs have no power model. The block holds its own static drop to 2% a rail from its straps, so the drop of the chip grid up to them adds to it and must be budgeted at the chip level.
 
 Start-up
 --------
@@ -63,11 +101,13 @@ Start-up
 2. Write the microprogram (UCODE_LO then UCODE_HI for each word) and the constants through the register port.
 3. Set CTRL.run. The block then accepts messages whenever a context is free.
 
-The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later reset only the run bit needs setting again.
+The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later reset only the run bit needs setting again. While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. A register-port reset in mid-access abandons that access on the port side, and a write that the core had already performed stays done.
 
-A core reset abandons the point being sent without ``out_last``. The pairing unit must take as a point the 12 beats that end at ``out_last`` and drop any beats before them that no ``out_last`` closed.
+A core reset abandons the point being sent without ``out_last``. The pairing unit must take as a point the 12 beats that end at a beat with ``out_last``, and discard any beats before them that no ``out_last`` closed.
 
 Test
 ----
 
-Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks come from the scan clock. The chains use SDFH flops with inverting outputs, so the data inverts along a chain, and a lockup latch separates the ``reg_clk`` flops from the ``clk`` flops in chain 0. Shifting never writes a memory, since ``scan_en`` holds every memory enable off.
+Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks come from the scan clock. The chains use SDFH flops with inverting outputs, so the data inverts at every flop, and the table says which chains invert from end to end. Lockup latches hold the last bit of a segment where the chain changes clock. Positions count the flops from the scan input, and the latch locations are in um from the die's south-west corner. ``h2c_engine_scan_order.csv`` lists every flop and latch of each chain in shift order, with its cell, clock and location. Shifting never writes a memory, since ``scan_en`` holds every memory enable off.
+
+.. include:: handoff_scan.rst
