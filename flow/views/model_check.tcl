@@ -67,7 +67,8 @@ if {$view eq "routed"} {
   close $target
 } else {
   set library $model_dir/${design}_$corner_label.lib
-  foreach needed [list $library $wrapper $port_sdc] {
+  if {![file exists $library]} { error "no timing model $library: run make views first" }
+  foreach needed [list $wrapper $port_sdc] {
     if {![file exists $needed]} { error "no $needed: the routed session of this corner runs first" }
   }
   read_liberty $library
