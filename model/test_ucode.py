@@ -423,9 +423,9 @@ class HashToCurveTest(unittest.TestCase):
         q1 = map_to_curve_simple_swu(Fp2(e2, e3))
         self.assertEqual(seqsim.point_values(result), affine(iso_map(add(E2_ISO, q0, q1))))
 
-    # windowed exponents with the maps' prelude and finish shared, still in 1,024 words
-    def test_windowed_program(self):
-        program = h2c_program.build(sqrt_window=2, fermat_window=3, shared_swu=True)
+    # the unwindowed program, bit by bit with each map's own prelude and finish
+    def test_plain_program(self):
+        program = h2c_program.build(sqrt_window=1, fermat_window=1, shared_swu=False)
         ucode, constants = program.assemble(), program.constant_image()
         self.assertLessEqual(max(ucode), asm.UCODE_WORDS - 1)
         rng = random.Random(5)
@@ -433,6 +433,11 @@ class HashToCurveTest(unittest.TestCase):
         for strings in (strings_from_msg(b"abc"), [e0, e1, P - e0, P - e1], [0, 0, e0, e1]):
             result = seqsim.run_message(ucode, constants, reduce_strings(strings))
             self.assertEqual(seqsim.point_values(result), point_from_strings(strings))
+        self.assertEqual(result.counts["MUL"], 7146)
+
+    # the windows leave about 500 products out of the unwindowed 7,146
+    def test_windowed_products(self):
+        _, result = self.run_strings([1, 2, 3, 4])
         self.assertLess(result.counts["MUL"], 6700)
 
     def test_same_sequence_for_every_message(self):

@@ -492,10 +492,11 @@ def combine_buckets(buckets, multiply, into):
 
 # PROGRAM
 
-def build(clear=True, sqrt_window=1, fermat_window=1, shared_swu=False):
+def build(clear=True, sqrt_window=2, fermat_window=3, shared_swu=True):
     """sqrt_window and fermat_window above 1 run those exponents in right-to-left
     windows. shared_swu runs each map's prelude and finish as one subroutine,
-    called once a map, which saves microcode words for the windows."""
+    called once a map, which saves microcode words for the windows. The defaults
+    give the program of the images."""
     b = Builder()
     f = Arith(b)
     zero = [f.zero_reg]

@@ -10,8 +10,8 @@ from ucode import h2c_program, timing  # noqa: E402
 
 LANES = 2
 PROGRAMS = {
-    "current": {},
-    "windowed": {"sqrt_window": 2, "fermat_window": 3, "shared_swu": True},
+    "plain": {"sqrt_window": 1, "fermat_window": 1, "shared_swu": False},
+    "windowed": {},
 }
 
 

@@ -13,6 +13,8 @@ CASES = REPOSITORY / "tests/cases/ucode"
 TARGET_INTERVAL = 270_000
 TARGET_LANES = 2
 MESSAGES = 16
+START_SPACING = 260_000
+STEADY_MESSAGES = 32
 REGISTER_OPS = ("MUL", "ADD", "SUB", "CANON", "CMOV", "OUT")
 
 
@@ -78,18 +80,24 @@ def main():
               f" {spaced.interval:>16,.0f} {oldest.interval:>13,.0f} {bound:>11,.0f}")
     print()
 
-    interval = estimates[TARGET_LANES]
+    print(f"STEADY INTERVAL AT {TARGET_LANES} LANES, {STEADY_MESSAGES} MESSAGES")
+    steady = {}
+    for spacing in (0, START_SPACING):
+        estimate = timing.simulate(trace, TARGET_LANES, messages=STEADY_MESSAGES, start_spacing=spacing)
+        steady[spacing] = timing.steady_interval(estimate.finish)
+        print(f"  start spacing {spacing:>8,}  {steady[spacing].interval:>9,.0f} cycles,"
+              f" messages {steady[spacing].first} to {steady[spacing].last}")
+    print()
+
+    interval = steady[START_SPACING].interval
     saturated = (products - final_products) * 78 / TARGET_LANES
-    if interval <= TARGET_INTERVAL * 1.02:
-        print(f"TARGET {TARGET_INTERVAL:,} cycles at {TARGET_LANES} lanes: reached ({interval:,.0f})")
-    else:
-        print(f"TARGET {TARGET_INTERVAL:,} cycles at {TARGET_LANES} lanes: not reached ({interval:,.0f})")
-        print(f"  The lanes alone need {products * 78 / TARGET_LANES:,.0f} cycles for {products:,} products.")
-        print(f"  The four contexts run the same sequence and stay in step, so they reach the final")
-        print(f"  inversion together. Its {final_depth} dependent products take about {final_cycles:,}")
-        print(f"  cycles with one or two products in flight per context, and the lanes mostly idle.")
-        print(f"  Saturated work {saturated:,.0f} plus a quarter of that inversion"
-              f" {final_cycles / 4:,.0f} gives {saturated + final_cycles / 4:,.0f}.")
+    print(f"TARGET {TARGET_INTERVAL:,} cycles at {TARGET_LANES} lanes: {interval:,.0f} with start spacing"
+          f" {START_SPACING:,}, {100 * (interval / TARGET_INTERVAL - 1):+.1f}%")
+    print(f"  The lanes alone need {products * 78 / TARGET_LANES:,.0f} cycles for {products:,} products.")
+    print(f"  Without spacing the contexts reach the final inversion together. Its {final_depth}")
+    print(f"  dependent products take about {final_cycles:,} cycles with one or two products in flight")
+    print(f"  per context. Saturated work {saturated:,.0f} plus a quarter of that inversion"
+          f" {final_cycles / 4:,.0f} gives {saturated + final_cycles / 4:,.0f}.")
     print()
 
     ucode, constants = seqsim.load(CASES / "workload.ucode.hex", CASES / "workload.const.hex")
