@@ -56,6 +56,7 @@ module h2c_engine #(
   // REGISTER PORT
   wire [LANES-1:0] lane_write_req;
   wire        run;
+  wire [19:0] start_spacing;
   wire [3:0]  ctx_active;
   wire [3:0]  ctx_stopped;
   wire        loader_busy;
@@ -88,6 +89,7 @@ module h2c_engine #(
     .reg_rdata     (reg_rdata),
     .reg_ack       (reg_ack),
     .run           (run),
+    .start_spacing (start_spacing),
     .ctx_active    (ctx_active),
     .ctx_stopped   (ctx_stopped),
     .loader_busy   (loader_busy),
@@ -119,6 +121,7 @@ module h2c_engine #(
     .rst         (rst),
     .scan_en     (scan_en),
     .run         (run),
+    .start_spacing (start_spacing),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_last     (in_last),

@@ -4,6 +4,7 @@ module loader (
   input  wire         rst,
   input  wire         scan_en,
   input  wire         run,
+  input  wire [19:0]  start_spacing,
   input  wire         in_valid,
   output wire         in_ready,
   input  wire         in_last,
@@ -45,8 +46,9 @@ module loader (
                            ctx_idle[2] ? 2'd2 : 2'd3;
 
   // INPUT HANDSHAKE
+  reg  spacing_open;
   wire message_begun = beat != 4'd0;
-  wire receiving = state == RECEIVE && (message_begun || (run && any_idle));
+  wire receiving = state == RECEIVE && (message_begun || (run && any_idle && spacing_open));
   wire discarding = state == DISCARD;
 
   assign in_ready = ~rst & (receiving | discarding);
@@ -55,6 +57,33 @@ module loader (
   wire early_last = in_last && beat != 4'd15;
   wire missing_last = !in_last && beat == 4'd15;
   wire string_received = beat[1:0] == 2'd3;
+
+  // START SPACING
+  // spacing_open is registered to keep the 20-bit compare off the in_ready port path. It has
+  // no reset, because it follows the counter's reset value a cycle later, while run is clear.
+  localparam [19:0] SPACING_MAX = 20'hfffff;
+
+  reg  [19:0] since_start;    // cycles since beat 0 was taken, saturating
+  wire        first_beat_taken = state == RECEIVE && accept && !message_begun;
+  wire [19:0] since_start_next = (since_start == SPACING_MAX) ? SPACING_MAX : since_start + 20'd1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      since_start <= SPACING_MAX;
+    end else if (first_beat_taken) begin
+      since_start <= 20'd1;
+    end else begin
+      since_start <= since_start_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (first_beat_taken) begin
+      spacing_open <= start_spacing <= 20'd1;
+    end else begin
+      spacing_open <= since_start_next >= start_spacing;
+    end
+  end
 
   // FRAMING AND SEQUENCE
   always @(posedge clk) begin

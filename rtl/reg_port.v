@@ -15,6 +15,7 @@ module reg_port #(
   output wire             reg_ack,
 
   output wire             run,
+  output wire [19:0]      start_spacing,
   input  wire [3:0]       ctx_active,
   input  wire [3:0]       ctx_stopped,
   input  wire             loader_busy,
@@ -91,6 +92,7 @@ module reg_port #(
     .access_wdata   (port_wdata),
     .access_rdata   (core_rdata),
     .run            (run),
+    .start_spacing  (start_spacing),
     .ctx_active     (ctx_active),
     .ctx_stopped    (ctx_stopped),
     .loader_busy    (loader_busy),

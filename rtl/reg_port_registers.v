@@ -12,6 +12,7 @@ module reg_port_registers #(
   output reg  [31:0]      access_rdata,
 
   output reg              run,
+  output reg  [19:0]      start_spacing,
   input  wire [3:0]       ctx_active,
   input  wire [3:0]       ctx_stopped,
   input  wire             loader_busy,
@@ -43,6 +44,7 @@ module reg_port_registers #(
   localparam [15:0] ADDR_PERF_FIRST = 16'h0007;
   localparam [15:0] ADDR_PERF_LAST = 16'h0008;
   localparam [15:0] ADDR_PERF_COUNT = 16'h0009;
+  localparam [15:0] ADDR_START_SPACING = 16'h000a;
   localparam [31:0] ID_VALUE = 32'h48324300 + LANES;
 
   reg [3:0]  error;
@@ -71,17 +73,18 @@ module reg_port_registers #(
   always @(posedge clk) begin
     if (access) begin
       case (access_addr)
-        ADDR_CTRL:       access_rdata <= {31'd0, run};
-        ADDR_STATUS:     access_rdata <= {22'd0, unloader_busy, loader_busy, ctx_stopped, ctx_active};
-        ADDR_ERROR:      access_rdata <= {28'd0, error};
-        ADDR_ID:         access_rdata <= ID_VALUE;
-        ADDR_MSG_IN:     access_rdata <= {16'd0, msg_in};
-        ADDR_MSG_OUT:    access_rdata <= {16'd0, msg_out};
-        ADDR_CYCLES:     access_rdata <= cycles;
-        ADDR_PERF_FIRST: access_rdata <= perf_first;
-        ADDR_PERF_LAST:  access_rdata <= perf_last;
-        ADDR_PERF_COUNT: access_rdata <= perf_count;
-        default:         access_rdata <= 32'd0;
+        ADDR_CTRL:          access_rdata <= {31'd0, run};
+        ADDR_STATUS:        access_rdata <= {22'd0, unloader_busy, loader_busy, ctx_stopped, ctx_active};
+        ADDR_ERROR:         access_rdata <= {28'd0, error};
+        ADDR_ID:            access_rdata <= ID_VALUE;
+        ADDR_MSG_IN:        access_rdata <= {16'd0, msg_in};
+        ADDR_MSG_OUT:       access_rdata <= {16'd0, msg_out};
+        ADDR_CYCLES:        access_rdata <= cycles;
+        ADDR_PERF_FIRST:    access_rdata <= perf_first;
+        ADDR_PERF_LAST:     access_rdata <= perf_last;
+        ADDR_PERF_COUNT:    access_rdata <= perf_count;
+        ADDR_START_SPACING: access_rdata <= {12'd0, start_spacing};
+        default:            access_rdata <= 32'd0;
       endcase
     end
   end
@@ -94,10 +97,14 @@ module reg_port_registers #(
   always @(posedge clk) begin
     if (rst) begin
       run <= 1'b0;
+      start_spacing <= 20'd0;
       error <= 4'd0;
     end else begin
       if (write && access_addr == ADDR_CTRL) begin
         run <= access_wdata[0];
+      end
+      if (write && access_addr == ADDR_START_SPACING) begin
+        start_spacing <= access_wdata[19:0];
       end
       error <= (error & ~error_cleared) | error_events;
     end

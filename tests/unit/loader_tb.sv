@@ -9,6 +9,7 @@ module loader_tb;
   reg          clk = 1'b0;
   reg          rst = 1'b1;
   reg          run = 1'b0;
+  reg  [19:0]  start_spacing = 20'd0;
   reg          in_valid = 1'b0;
   reg          in_last = 1'b0;
   reg  [127:0] in_data = 128'd0;
@@ -30,6 +31,7 @@ module loader_tb;
     .rst         (rst),
     .scan_en     (1'b0),
     .run         (run),
+    .start_spacing (start_spacing),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_last     (in_last),
@@ -156,6 +158,14 @@ module loader_tb;
   integer     frame_errors = 0;
   integer     starts = 0;
 
+  // Start spacing: m_since is the cycles since beat 0 was taken, and beat 0 goes only when it
+  // has reached the spacing of the cycle before
+  localparam [19:0] SPACING_MAX = 20'hfffff;
+  reg [19:0]  m_since = SPACING_MAX;
+  reg [19:0]  m_spacing_before = 20'd0;
+  integer     last_first_beat = -1;
+  integer     first_beat_gap = -1;
+
   // Values written to each context since its last start
   reg [383:0] written [0:3][0:3];
   reg [3:0]   written_mask [0:3];
@@ -172,8 +182,10 @@ module loader_tb;
       m_phase = M_RECEIVE;
       m_beat = 0;
       m_frame_error = 1'b0;
+      m_since = SPACING_MAX;
     end else begin
-      expect_ready = (m_phase == M_RECEIVE && (m_beat != 0 || (run && ctx_active != 4'hf))) || m_phase == M_DISCARD;
+      expect_ready = (m_phase == M_RECEIVE && (m_beat != 0 || (run && ctx_active != 4'hf && m_since >= m_spacing_before)))
+                     || m_phase == M_DISCARD;
       expect_busy = (m_phase == M_RECEIVE && m_beat != 0) || m_phase == M_REDUCE || m_phase == M_WRITE || m_phase == M_START;
       if (in_ready !== expect_ready) begin
         fail($sformatf("in_ready %b, expected %b (phase %0d beat %0d)", in_ready, expect_ready, m_phase, m_beat));
@@ -195,12 +207,18 @@ module loader_tb;
       end
       m_frame_error = 1'b0;
 
+      if (m_since != SPACING_MAX) begin
+        m_since = m_since + 20'd1;
+      end
       case (m_phase)
         M_RECEIVE: begin
           if (in_valid && in_ready) begin
             if (m_beat == 0) begin
               m_ctx = lowest_idle(ctx_active);
               written_mask[m_ctx] = 4'd0;
+              m_since = 20'd1;
+              first_beat_gap = last_first_beat < 0 ? -1 : cycle - last_first_beat;
+              last_first_beat = cycle;
             end
             m_buffer = {m_buffer[383:0], in_data};
             if (in_last && m_beat != 15) begin
@@ -256,6 +274,7 @@ module loader_tb;
         end
       endcase
     end
+    m_spacing_before = start_spacing;
   end
 
   // MESSAGE SCOREBOARD
@@ -371,6 +390,53 @@ module loader_tb;
     in_valid = 1'b0;
   endtask
 
+  // Offers one-beat frames (in_last on beat 0) back to back until count are taken, and
+  // checks the cycles between takes against gap
+  task automatic one_beat_frames(input integer count, input integer gap);
+    integer taken_count;
+    integer since;
+    in_valid = 1'b1;
+    in_last = 1'b1;
+    in_data = {$urandom, $urandom, $urandom, $urandom};
+    taken_count = 0;
+    since = 0;
+    while (taken_count < count && since <= gap + 2) begin
+      @(posedge clk);
+      since = since + 1;
+      if (in_ready) begin
+        if (taken_count > 0 && since != gap) begin
+          fail($sformatf("beat 0 taken %0d cycles after the last, spacing %0d", since, start_spacing));
+        end
+        taken_count = taken_count + 1;
+        since = 0;
+      end
+      #1;
+    end
+    if (taken_count < count) begin
+      fail($sformatf("%0d of %0d one-beat frames taken at spacing %0d", taken_count, count, start_spacing));
+    end
+    in_valid = 1'b0;
+    in_last = 1'b0;
+  endtask
+
+  // Waits for one beat 0 to be taken and returns the cycles waited
+  task automatic take_beat_zero(input integer limit, output integer waited);
+    in_valid = 1'b1;
+    in_last = 1'b1;
+    waited = 0;
+    @(posedge clk);
+    while (!in_ready && waited < limit) begin
+      waited = waited + 1;
+      @(posedge clk);
+    end
+    #1;
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    if (waited >= limit) begin
+      fail($sformatf("beat 0 not taken within %0d cycles", limit));
+    end
+  endtask
+
   // TESTS
   integer k;
   integer n;
@@ -388,6 +454,9 @@ module loader_tb;
     end
     void'($urandom(seed));
     $readmemh(vector_file, vectors);
+    // seed 1 runs without start spacing, the others with one below a message's load time
+    start_spacing = (seed == 1) ? 20'd0 : 20'($urandom_range(2500, 1));
+    $display("loader: start spacing %0d", start_spacing);
     if (^vectors[STRINGS-1] === 1'bx) begin
       $fatal(1, "vectors missing in %s", vector_file);
     end
@@ -542,6 +611,58 @@ module loader_tb;
         fail($sformatf("reset after %0d beats: %0d starts, expected only the good message's", k, starts - starts_before));
       end
     end
+    end_test();
+
+    begin_test("start_spacing");
+    gap_percent = 0;
+    wait_idle();
+    for (k = 0; k < 8; k = k + 1) begin
+      case (k)
+        0: start_spacing = 20'd0;
+        1: start_spacing = 20'd1;
+        2: start_spacing = 20'd2;
+        3: start_spacing = 20'd3;
+        4: start_spacing = 20'd5;
+        5: start_spacing = 20'd64;
+        6: start_spacing = 20'd1000;
+        default: start_spacing = 20'($urandom_range(3000, 4));
+      endcase
+      one_beat_frames(4, (start_spacing > 20'd1) ? int'(start_spacing) : 1);
+    end
+    // a lower spacing written while beat 0 waits lets it go a cycle later
+    start_spacing = 20'd500;
+    take_beat_zero(4000, n);
+    in_valid = 1'b1;
+    in_last = 1'b1;
+    repeat (100) next_cycle();
+    if (in_ready) begin
+      fail("beat 0 not held 100 cycles into a spacing of 500");
+    end
+    start_spacing = 20'd50;
+    take_beat_zero(10, n);
+    if (n != 1) begin
+      fail($sformatf("beat 0 taken %0d cycles after the spacing fell below the time waited", n + 1));
+    end
+    // a higher one holds it to the new value, counted from the last beat 0
+    repeat (20) next_cycle();
+    start_spacing = 20'd300;
+    take_beat_zero(400, n);
+    if (n != 300 - 21) begin
+      fail($sformatf("beat 0 waited %0d cycles after the spacing rose to 300, expected %0d", n, 300 - 21));
+    end
+    // a core reset lets the first beat 0 go at once, even at the largest spacing
+    start_spacing = 20'hfffff;
+    apply_reset(8);
+    take_beat_zero(2, n);
+    if (n != 0) begin
+      fail($sformatf("first beat 0 after a reset waited %0d cycles", n));
+    end
+    // and the counter saturates there, so the next one waits exactly 2^20 - 1 cycles
+    take_beat_zero(1100000, n);
+    if (n != 32'hfffff - 1) begin
+      fail($sformatf("beat 0 waited %0d cycles at the largest spacing, expected %0d", n + 1, 32'hfffff));
+    end
+    start_spacing = (seed == 1) ? 20'd0 : 20'($urandom_range(2500, 1));
     end_test();
 
     begin_test("back_to_back");

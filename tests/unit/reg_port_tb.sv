@@ -14,6 +14,7 @@ module reg_port_tb #(
   localparam [15:0] ADDR_PERF_FIRST = 16'h0007;
   localparam [15:0] ADDR_PERF_LAST = 16'h0008;
   localparam [15:0] ADDR_PERF_COUNT = 16'h0009;
+  localparam [15:0] ADDR_START_SPACING = 16'h000a;
 
   // CLOCKS AND RESETS
   reg clk = 1'b0;
@@ -68,6 +69,7 @@ module reg_port_tb #(
   wire [31:0]      reg_rdata;
   wire             reg_ack;
   wire             run;
+  wire [19:0]      start_spacing;
   reg  [3:0]       ctx_active = 4'd0;
   reg  [3:0]       ctx_stopped = 4'd0;
   reg              loader_busy = 1'b0;
@@ -100,6 +102,7 @@ module reg_port_tb #(
     .reg_rdata      (reg_rdata),
     .reg_ack        (reg_ack),
     .run            (run),
+    .start_spacing  (start_spacing),
     .ctx_active     (ctx_active),
     .ctx_stopped    (ctx_stopped),
     .loader_busy    (loader_busy),
@@ -162,6 +165,7 @@ module reg_port_tb #(
   // REFERENCE MODEL OF THE CORE-SIDE REGISTERS
   // It applies each access in the cycle in which the core performs it, which the DUT's access strobe tells
   reg         m_run = 1'b0;
+  reg [19:0]  m_start_spacing = 20'd0;
   reg [3:0]   m_error = 4'd0;
   reg [15:0]  m_msg_in = 16'd0;
   reg [15:0]  m_msg_out = 16'd0;
@@ -186,17 +190,18 @@ module reg_port_tb #(
 
   function automatic [31:0] read_value(input [15:0] addr);
     case (addr)
-      ADDR_CTRL:       read_value = {31'd0, m_run};
-      ADDR_STATUS:     read_value = {22'd0, unloader_busy, loader_busy, ctx_stopped, ctx_active};
-      ADDR_ERROR:      read_value = {28'd0, m_error};
-      ADDR_ID:         read_value = 32'h48324300 + LANES;
-      ADDR_MSG_IN:     read_value = {16'd0, m_msg_in};
-      ADDR_MSG_OUT:    read_value = {16'd0, m_msg_out};
-      ADDR_CYCLES:     read_value = m_cycles;
-      ADDR_PERF_FIRST: read_value = m_perf_first;
-      ADDR_PERF_LAST:  read_value = m_perf_last;
-      ADDR_PERF_COUNT: read_value = m_perf_count;
-      default:         read_value = 32'd0;
+      ADDR_CTRL:          read_value = {31'd0, m_run};
+      ADDR_STATUS:        read_value = {22'd0, unloader_busy, loader_busy, ctx_stopped, ctx_active};
+      ADDR_ERROR:         read_value = {28'd0, m_error};
+      ADDR_ID:            read_value = 32'h48324300 + LANES;
+      ADDR_MSG_IN:        read_value = {16'd0, m_msg_in};
+      ADDR_MSG_OUT:       read_value = {16'd0, m_msg_out};
+      ADDR_CYCLES:        read_value = m_cycles;
+      ADDR_PERF_FIRST:    read_value = m_perf_first;
+      ADDR_PERF_LAST:     read_value = m_perf_last;
+      ADDR_PERF_COUNT:    read_value = m_perf_count;
+      ADDR_START_SPACING: read_value = {12'd0, m_start_spacing};
+      default:            read_value = 32'd0;
     endcase
   endfunction
 
@@ -218,6 +223,9 @@ module reg_port_tb #(
       if (run !== m_run) begin
         fail($sformatf("run %b, expected %b", run, m_run));
       end
+      if (start_spacing !== m_start_spacing) begin
+        fail($sformatf("start_spacing %0d, expected %0d", start_spacing, m_start_spacing));
+      end
       if (ucode_we !== m_ucode_we || const_we !== m_const_we) begin
         fail($sformatf("ucode_we %b const_we %b, expected %b %b", ucode_we, const_we, m_ucode_we, m_const_we));
       end
@@ -237,6 +245,7 @@ module reg_port_tb #(
     m_const_we = 1'b0;
     if (rst) begin
       m_run = 1'b0;
+      m_start_spacing = 20'd0;
       m_error = 4'd0;
       m_msg_in = 16'd0;
       m_msg_out = 16'd0;
@@ -297,6 +306,9 @@ module reg_port_tb #(
 
       if (write && request_addr == ADDR_CTRL) begin
         m_run = request_wdata[0];
+      end
+      if (write && request_addr == ADDR_START_SPACING) begin
+        m_start_spacing = request_wdata[19:0];
       end
       m_error = (m_error & ~cleared) | {stack_error, illegal_error, refused, frame_error};
       refusals = refusals + refused;
@@ -556,7 +568,7 @@ module reg_port_tb #(
     expect_read(ADDR_ID, 32'h48324300 + LANES);
     for (k = 0; k < 15; k = k + 1) begin
       case (k)
-        0: address = 16'h000a;
+        0: address = 16'h000b;
         1: address = 16'h000f;
         2: address = 16'h0010;
         3: address = 16'h0100;
@@ -588,6 +600,39 @@ module reg_port_tb #(
     write_register(ADDR_CTRL, 32'h0000_0001);
     expect_read(ADDR_CTRL, 32'd1);
     write_register(ADDR_CTRL, 32'hffff_fffe);
+    expect_read(ADDR_CTRL, 32'd0);
+    write_register(ADDR_CTRL, 32'd1);
+    end_test();
+
+    begin_test("start_spacing");
+    expect_read(ADDR_START_SPACING, 32'd0);
+    for (k = 0; k < 8; k = k + 1) begin
+      case (k)
+        0: value = 32'hffff_ffff;
+        1: value = 32'h0000_0001;
+        2: value = 32'h000f_ffff;
+        3: value = 32'hfff0_0000;
+        4: value = 32'd260000;
+        default: value = $urandom;
+      endcase
+      write_register(ADDR_START_SPACING, value);
+      expect_read(ADDR_START_SPACING, {12'd0, value[19:0]});
+      expect_read(ADDR_CTRL, 32'd1);
+    end
+    // kept through a port reset, cleared by a core reset
+    write_register(ADDR_START_SPACING, 32'd260000);
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait (!reg_rst);
+    next_reg_cycle();
+    expect_read(ADDR_START_SPACING, 32'd260000);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+    wait (!rst);
+    next_reg_cycle();
+    expect_read(ADDR_START_SPACING, 32'd0);
     expect_read(ADDR_CTRL, 32'd0);
     write_register(ADDR_CTRL, 32'd1);
     end_test();
@@ -857,12 +902,14 @@ module reg_port_tb #(
       lane_percent = 10;
       ctx_active = 4'hf;
       write_register(ADDR_CTRL, 32'd1);
+      write_register(ADDR_START_SPACING, $urandom);
       raise_request(k % 2 == 1, ADDR_CTRL, 32'd1);
       repeat ($urandom_range(12)) @(posedge clk);
       reset_both();
       request_open = 1'b0;
       // CTRL may hold a write that the core performed after its own reset and before the port's
       read_register(ADDR_CTRL, rdata);
+      expect_read(ADDR_START_SPACING, 32'd0);
       expect_read(ADDR_ERROR, 32'd0);
       expect_read(ADDR_MSG_IN, 32'd0);
       expect_read(ADDR_PERF_COUNT, 32'd0);
