@@ -163,7 +163,19 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 
 A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped.
 
-``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set and a context is free. The later beats of a message that has begun are taken whatever the run bit. The loader takes beats in groups of four: after the fourth beat of a string, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
+``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
+
+Start spacing
+~~~~~~~~~~~~~
+
+The loader keeps the first beats of messages at least START_SPACING cycles apart. This spreads the four contexts over the microprogram, so that they do not all reach the final inversion of Z at the same time and leave the lanes idle. The rule is exact:
+
+- Beat 0 is taken in cycle t only if t - t0 >= S, where t0 is the cycle in which the previous beat 0 was taken and S is the value that START_SPACING held in cycle t - 1.
+- Every beat 0 counts as t0, including that of a message that is later dropped for its framing. Discarded beats after a missing ``in_last`` do not count.
+- The cycles since t0 are counted in 20 bits and saturate at 2^20 - 1. A core reset sets the count to that maximum, so the first message after a reset is never held. A register-port reset leaves the count alone.
+- S = 0 and S = 1 hold nothing. A write to START_SPACING applies to a beat 0 that is already waiting: a value below the time already waited lets it go, and a higher value holds it until the new value has passed.
+
+With messages waiting and every other condition met, beat 0 is therefore taken exactly S cycles after the previous one. With S below the loader's own time for a message (about 2,070 cycles), the spacing holds nothing.
 
 Output stream
 -------------
@@ -224,6 +236,10 @@ The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr`
      - PERF_COUNT
      - read, write to clear
      - [31:0] product completions in the window. A write of any value clears PERF_FIRST, PERF_LAST and PERF_COUNT.
+   * - 0x000A
+     - START_SPACING
+     - read/write
+     - [19:0] least number of ``clk`` cycles between the first beats of two messages (see Start spacing), 0 for none. Bits 31 to 20 read 0. Cleared by a core reset.
    * - 0x1000 + 2i
      - UCODE_LO
      - write
@@ -248,7 +264,7 @@ The performance window is open in every cycle in which all four contexts are act
 Run bit and loading
 -------------------
 
-After a core reset the run bit is clear, and no message is accepted, so software loads the microprogram and the constants first and then sets run. Clearing run stops new messages from being accepted. Messages already begun, in the loader or in a context, run to completion, after which their contexts are idle and microcode writes take effect again.
+After a core reset the run bit is clear, and no message is accepted, so software loads the microprogram and the constants first, then writes START_SPACING, and then sets run. START_SPACING may be written at any time, but written before run it governs the first four starts, which set the stagger that the spacing then holds. At two lanes we recommend 260,000 cycles. The RTL then gives a steady interval of 272,816 cycles against 303,160 without spacing (full-message-2). In the instruction-level timing model any spacing from 230,000 to 270,000 gives 275,300 to 276,900. Other lane counts have not been judged, and 0 leaves the starts unspaced. Clearing run stops new messages from being accepted. Messages already begun, in the loader or in a context, run to completion, after which their contexts are idle and microcode writes take effect again.
 
 Resets
 ------
@@ -264,7 +280,7 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
      - what it leaves
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - loader, sequencer contexts and scoreboard, lanes, add/subtract units, unloader and its order queue, run bit, ERROR, MSG_IN, MSG_OUT
+     - loader and its start-spacing count, sequencer contexts and scoreboard, lanes, add/subtract units, unloader and its order queue, run bit, START_SPACING, ERROR, MSG_IN, MSG_OUT
      - register file, microcode and constant memories, the register-port handshake
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
@@ -295,6 +311,9 @@ Where requests meet
    * - output order
      - OUT of several contexts
      - an OUT goes only when its context heads the order of message arrival and the unloader has room, so points leave in arrival order
+   * - start spacing
+     - a START_SPACING write and a waiting beat 0
+     - the compare in a cycle uses the value of the cycle before, so the new value governs the waiting beat 0 from the second cycle after the write is performed
    * - microcode and constant memories
      - register-port writes against fetches and reads
      - writes are refused while any message is in the block (see above), so they never meet a fetch
