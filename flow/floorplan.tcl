@@ -149,26 +149,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Input stream west, output stream east, register port, scan, clocks and resets on the south edge about its centre
 set die_middle [expr {$die_width / 2.0}]
-set south_low [expr {$die_middle - $south_pin_span / 2}]
-set south_high [expr {$die_middle + $south_pin_span / 2}]
-
-set west_pins [lmap bterm [$block getBTerms] { if {[string match in_* [$bterm getName]]} { $bterm getName } else continue }]
-set east_pins [lmap bterm [$block getBTerms] { if {[string match out_* [$bterm getName]]} { $bterm getName } else continue }]
-set south_pins [lmap bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^(reg_|scan_|test_mode|rst_n)} $name] && $name ne "reg_clk"} { set name } else continue
-}]
-
-# The clock tree starts at the south centre
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $die_middle 0] -force_to_die_boundary
-place_pin -pin_name reg_clk -layer $pin_layer_vertical -location [list [expr {$die_middle + 4.32}] 0] -force_to_die_boundary
-
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.16
+source $flow_dir/pins.tcl
 
 # POWER GRID
 source $flow_dir/pdn.tcl

@@ -14,7 +14,7 @@ eco: $(PNR_DIR)/5_final.odb
 finish: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/h2c_engine.v constraints/h2c_func.sdc $(FLOW_SCRIPTS) \
-                            flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+                            flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 	mkdir -p $(PNR_DIR)
 	$(call pnr_run,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 

@@ -67,6 +67,14 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set south_pin_span 120.0         ;# south pins lie within this width about the centre
+# Pin rows, as start and pitch in um: the streams' 131 pins a side, and on the south 103 pins west of the clocks and 16 east
+set west_pin_start 3.0
+set west_pin_pitch 0.48
+set east_pin_start 4.8
+set east_pin_pitch 0.768
+set south_pin_pitch 0.384
+set south_west_start 74.0
+set south_east_start 180.0
 
 set scan_flop_of {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -170,6 +170,26 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 3] "; "] : "input stream west, output stream east, the rest south within $south_pin_span um of the centre"}]
 
+# PIN ORDER
+# Every bus in ascending bit order along its edge: upward on the west and east edges, eastward on the south
+set buses {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit]} { dict lappend buses $bus [list $bit $bterm] }
+}
+set disorders {}
+dict for {bus bits} $buses {
+  set previous ""
+  foreach entry [lsort -integer -index 0 $bits] {
+    lassign $entry bit bterm
+    set box [$bterm getBBox]
+    set along [expr {[$box yMin] == [$die yMin] ? [$box xMin] : [$box yMin]}]
+    if {$previous ne "" && $along <= $previous} { lappend disorders "$bus\[$bit\] not beyond bit [expr {$bit - 1}]"; break }
+    set previous $along
+  }
+}
+result pin_order [expr {![llength $disorders]}] \
+  [expr {[llength $disorders] ? [join [lrange $disorders 0 3] "; "] : "[dict size $buses] buses in ascending bit order along their edges"}]
+
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
 lassign [split $signal_layers -] lowest highest
