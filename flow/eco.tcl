@@ -8,8 +8,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/report.tcl
 
-# The routed stage's extraction, read back so that this session keeps the router's patches
-read_spef $pnr_dir/4_route.spef
+# PARASITICS
+# From the extraction step, which reads the routed DEF as sign-off does
+read_parasitics $pnr_dir/4_route.spef
+report_stage 4_route
 
 # VIOLATIONS
 proc worst_slack {delay} {
@@ -25,14 +27,41 @@ set hold [worst_slack min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "ECO before: worst setup %.1f ps, worst hold %.1f ps, %d slew, load or fanout violations" $setup $hold $limits]
 
+# HOLD PATCH
+# The repair buffers a hold miss at the register's D pin, and leaves it where that would take the setup margin of a
+# long path into the same pin. Such an end gets a buffer on the input of its last gate by which the short path
+# enters, if every path through that input keeps the setup margin and the buffer's delay in hand.
+proc patch_hold {} {
+  upvar #0 hold_patch_below hold_margin eco_setup_margin setup_margin hold_patch_cell cell hold_patch_setup cost
+  set patched {}
+  foreach path [find_timing_paths -path_delay min -scenes {slow fast shift_slow shift_fast} -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pins [lmap point [get_property $path points] { get_property $point pin }]
+    set input [lindex $pins end-2]
+    if {[llength $pins] < 4 || [get_full_name $input] in $patched} continue
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through $input -scenes slow] 0] slack]
+    if {$setup < $setup_margin + $cost} {
+      puts [format "HOLD PATCH left [get_full_name [lindex $pins end]]: %.1f ps of setup through [get_full_name $input]" $setup]
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list $input] -buffer_name hold_patch -net_name hold_patch
+    lappend patched [get_full_name $input]
+  }
+  puts "HOLD PATCH [llength $patched] gate inputs buffered: $patched"
+}
+
 # REPAIR
-# Only a layout that misses something is changed, and only the cells and nets that the repair touches are routed again
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+# Only a layout that misses something, or keeps less hold slack than the margin, is changed, and only the cells and
+# nets that the repair touches are routed again
+if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   remove_fillers
   global_route -start_incremental
   if {$limits > 0} { repair_design }
   if {$setup < 0} { repair_timing -setup -setup_margin 0 }
-  if {$hold < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    patch_hold
+  }
   detailed_placement
   global_route -end_incremental
   filler_placement $fill_cells
@@ -43,9 +72,3 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
 
 write_db $pnr_dir/5_final.odb
 write_def $pnr_dir/6_final.def
-
-# REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/5_final.spef
-read_spef $pnr_dir/5_final.spef
-report_stage 6_final

@@ -9,9 +9,14 @@ HANDOFF_DIR ?= build/handoff
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
-route: $(PNR_DIR)/4_route.odb
-eco: $(PNR_DIR)/5_final.odb
-finish: $(PNR_DIR)/6_final.gds
+route: $(PNR_DIR)/4_route.spef
+eco: $(PNR_DIR)/5_final.spef
+finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt
+
+# Parasitics come from the open extractor, reading the stage's DEF as sign-off does, because the router's own
+# extraction left hold at FF 2.7 ps better than sign-off's: $(call extract_run,DEF,SPEF,LOG)
+extract_run = DEF_FILE=$(1) SPEF_FILE=$(2) openroad -no_splash -exit -threads $(THREADS) -log $(3) flow/extract.tcl \
+  > /dev/null 2>&1 || { tail -5 $(3); exit 1; }
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/h2c_engine.v constraints/h2c_func.sdc $(FLOW_SCRIPTS) \
                             flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -29,9 +34,18 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAGE_SCRIPTS) flow/cts.tcl
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAGE_SCRIPTS) flow/route.tcl
 	$(call pnr_run,flow/route.tcl,$(PNR_DIR)/4_route.log)
 
+$(PNR_DIR)/4_route.spef: $(PNR_DIR)/4_route.odb flow/extract.tcl flow/settings.tcl
+	$(call extract_run,$(PNR_DIR)/4_route.def,$@,$(PNR_DIR)/4_extract.log)
+
 # The change stage writes the final database and DEF
-$(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_route.odb $(STAGE_SCRIPTS) flow/eco.tcl
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(STAGE_SCRIPTS) flow/eco.tcl
 	$(call pnr_run,flow/eco.tcl,$(PNR_DIR)/5_eco.log)
+
+$(PNR_DIR)/5_final.spef: $(PNR_DIR)/5_final.odb flow/extract.tcl flow/settings.tcl
+	$(call extract_run,$(PNR_DIR)/6_final.def,$@,$(PNR_DIR)/5_extract.log)
+
+$(PNR_DIR)/6_final_timing.rpt: $(PNR_DIR)/5_final.spef $(STAGE_SCRIPTS) flow/final_report.tcl
+	$(call pnr_run,flow/final_report.tcl,$(PNR_DIR)/6_report.log)
 
 # GDS
 # The memories have no layout of their own and stay empty cells
@@ -98,7 +112,7 @@ view_check:
 
 # SIGN-OFF
 # The whole layout is built as far as the GDS, then judged by the sign-off command and by the own checks
-signoff: $(PNR_DIR)/6_final.gds
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
 	test "$$(cat build/signoff-full.status)" -eq 0
@@ -106,7 +120,7 @@ signoff: $(PNR_DIR)/6_final.gds
 # CHECKS
 # Router violations, unrouted nets and negative slack at SS and FF fail unless signoff/pending lists them
 ROUTE_CHECK_DB ?= $(PNR_DIR)/4_route.odb
-route_check: $(ROUTE_CHECK_DB) flow/route_check.tcl signoff/pending
+route_check: $(ROUTE_CHECK_DB) $(basename $(ROUTE_CHECK_DB)).spef flow/route_check.tcl signoff/pending
 	ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(call pnr_run,flow/route_check.tcl,$(PNR_DIR)/route_check.log)
 
 floorplan_check: $(PNR_DIR)/2_place.odb

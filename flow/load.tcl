@@ -14,3 +14,8 @@ if {[llength $corners] == 1} {
     foreach lib [set ${corner}_libs] { read_liberty -corner $corner $lib }
   }
 }
+
+# Each scene of the session reads the file by name, so that none is left on estimated wires
+proc read_parasitics {spef} {
+  foreach scene [get_scenes *] { read_spef -corner [get_name $scene] $spef }
+}

@@ -55,10 +55,3 @@ check_placement
 
 write_db $pnr_dir/4_route.odb
 write_def $pnr_dir/4_route.def
-
-# REPORTS
-# Extraction comes after the database is written, because it drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/4_route.spef
-read_spef $pnr_dir/4_route.spef
-report_stage 4_route

@@ -57,7 +57,7 @@ judge unrouted $unrouted [expr {$unrouted == 0}]
 # The stage's own extraction where it wrote one, else a fresh one, which this session never writes back
 set spef [file rootname $database].spef
 if {[file exists $spef]} {
-  read_spef $spef
+  read_parasitics $spef
 } else {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }

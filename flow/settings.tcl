@@ -111,7 +111,11 @@ set macro_clock_inputs {
 
 # REPAIR
 set hold_margin 10               ;# ps, on estimated and global-route wires
-set eco_hold_margin 5            ;# ps, on extracted wires
+set eco_hold_margin 8            ;# ps, on extracted wires: 5 kept at sign-off, 3 for the repair's own wires
+set eco_setup_margin 15          ;# ps of setup that hold repair leaves in hand
+set hold_patch_below 6           ;# ps; the ends that hold repair leaves under this are patched
+set hold_patch_cell BUFx2_ASAP7_75t_L
+set hold_patch_setup 30          ;# ps, the patch buffer's delay at SS with room for its wires
 
 # ROUTE AND FILL
 set route_adjustment 0.25        ;# share of each layer held back from global routing

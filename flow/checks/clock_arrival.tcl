@@ -1,5 +1,3 @@
-# The corner set-up reads the SPEF through the layout scripts' read_parasitics, which only load.tcl defines
-if {[info commands read_parasitics] eq ""} { proc read_parasitics {spef} { read_spef $spef } }
 source [file join [file dirname [info script]] corners.tcl]
 
 set table_scenes {SS_func FF_func}

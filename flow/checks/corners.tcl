@@ -53,13 +53,13 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr wired_nets }
 }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
+  foreach scene $scenes { read_spef -corner $scene $::env(CHECK_SPEF) }
   set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$wired_nets > 0} {
   set spef $check_dir/[file rootname [file tail $database]].spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  foreach scene $scenes { read_spef -corner $scene $spef }
   set parasitics "extracted from $wired_nets routed nets"
 } else {
   source $platform_dir/setRC.tcl

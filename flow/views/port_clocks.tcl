@@ -1,5 +1,3 @@
-# The corner set-up reads the SPEF through the layout scripts' read_parasitics, which only load.tcl defines
-if {[info commands read_parasitics] eq ""} { proc read_parasitics {spef} { read_spef $spef } }
 source [file join [file dirname [info script]] .. checks corners.tcl]
 
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$project_dir/build/handoff"}]
