@@ -72,7 +72,7 @@ VIEW_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF
 # Runs a view script quietly, showing its result lines or the end of its log: $(call view_run,SCRIPT,LOG)
 view_run = $(call pnr_run,$(1),$(2)) > /dev/null 2>&1 || { tail -n 5 $(2); exit 1; }; grep -E '^(VIEWS|PORT CLOCK) ' $(2) || true
 
-views: $(PNR_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl $(wildcard flow/views/*.tcl)
+views: $(PNR_DIR)/6_final.gds $(PNR_DIR)/5_final.spef flow/views.tcl flow/timing_model.tcl $(wildcard flow/views/*.tcl)
 	mkdir -p $(HANDOFF_DIR)
 	@$(VIEW_ENV) $(call view_run,flow/views.tcl,$(HANDOFF_DIR)/views.log)
 	@for corner in $(VIEW_CORNERS); do \
@@ -111,8 +111,9 @@ view_check:
 	  status=$$?; cat $(VIEW_CHECK_DIR)/compare.log; exit $$status
 
 # SIGN-OFF
-# The whole layout is built as far as the GDS, then judged by the sign-off command and by the own checks
-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt
+# The whole layout is built as far as the GDS and the hand-off views, then judged by the sign-off command and by the
+# own checks
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
 	test "$$(cat build/signoff-full.status)" -eq 0

@@ -81,3 +81,12 @@ scheme = "qualified"
 from = ["u_reg_port.u_registers.access_rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "still since the access; reg_rdata loads it once the synchronized acknowledge rises"
+
+# The abstract and the timing models are committed as generated views; make views rebuilds them
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
