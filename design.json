@@ -43,7 +43,8 @@
       "+test=streams +seed=1",
       "+test=regport +seed=2",
       "+test=resets +seed=3",
-      "+test=boot"
+      "+test=boot",
+      "+test=spacing +seed=4"
     ],
     "timescale": "1ns/1ps"
   },
