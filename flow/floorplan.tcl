@@ -26,10 +26,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The outline was sized from the netlist at RTL freeze and is kept since; the size that this netlist alone would give
+# is printed beside it
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set sized_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set sized_sites [expr {int(ceil($core_area / ($sized_rows * $row_height) / $site_width))}]
+puts [format "FLOORPLAN this netlist alone would give %d sites by %d rows; the frozen outline has %d by %d" \
+  $sized_sites $sized_rows $frozen_sites $frozen_rows]
+set rows $frozen_rows
+set sites $frozen_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -45,6 +45,9 @@ set dont_use_cells {
 # FLOORPLAN
 set target_utilization 0.66
 set aspect_ratio 1.4             ;# width over height
+# Outline fixed at RTL freeze (commit 6964a21), from that netlist at the target utilization: core 260.226 x 186.03 um
+set frozen_sites 4819
+set frozen_rows 689
 set core_margin 2.16             ;# eight rows between die and core edges
 set site_name asap7sc7p5t
 set row_height 0.270
