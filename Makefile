@@ -9,7 +9,7 @@ include $(wildcard flow/checks/checks.mk)
 include $(sort $(wildcard tests/unit/*.mk))
 
 SIGNOFF_CONFIG := signoff/h2c.toml
-UNIT_BENCHES := mont-lane sequencer reg-file mod-addsub loader unloader reg-port
+UNIT_BENCHES := mont-lane sequencer reg-file mod-addsub loader loader-spacing unloader reg-port
 
 .PHONY: test model-test unit unit-sim ucode signoff-function signoff-early
 
