@@ -18,8 +18,8 @@ First review
    * - 1
      - serious
      - With two fixed slots per context and lane, a message in its final inversion (about 380 dependent products) leaves three of its four slots idle for about 237,000 cycles, so the message interval is at least 317,000 cycles.
-     - Any context takes any free slot, and each slot carries its context tag. The microprogram generator reports the critical path and a cycle estimate, and the interval is measured on the RTL.
-     - ``make full-message`` (message interval), generator report
+     - Any context takes any free slot, and each slot carries its context tag. The microprogram generator reports the critical path and a cycle estimate, and the interval is measured on the RTL. After the freeze, a windowed microprogram (6,652 products) and a start spacing (``START_SPACING``, 260,000 cycles at two lanes) keep the contexts apart: 272,816 cycles.
+     - ``make full-message`` (steady interval, run full-message-2), ``test=spacing``, generator report
    * - 2
      - serious
      - Values never entered or left Montgomery form, so sgn0 read the parity of x R mod p and every output was wrong.
@@ -128,3 +128,72 @@ Second review
      - A core reset during output left a receiver that counts beats out of step.
      - A core reset abandons the point without ``out_last``. The receiver takes the 12 beats that end at ``out_last`` and discards earlier ones, as the interface note states.
      - ``test=resets``
+
+Review of the routed design at freeze
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - Sign-off read +0.1 ps of hold at FF where the routing and change stages read +2.8 ps, so the change stage, which repaired only what it saw as negative, left no margin.
+     - Every multi-corner session reads the SPEF for each scene. The cause was the router's own extraction, so the flow now extracts with the open extractor from the DEF, as sign-off does, and agrees with sign-off to 0.15 ps. The change stage repairs hold to 8 ps with 15 ps of setup in hand, and patches an end that it leaves short.
+     - Run extract-1 (flow and sign-off before and after), the sign-off run of the release layout
+   * - 2
+     - minor
+     - Global routing ended 1,434 tracks over capacity, in the limb-4 channel, so a later metal change there has no room.
+     - The cause was found in the congestion report (lane 1 along the north edge, and the mouth of the limb-4 channel at the corner of add/subtract unit 1). Four changes in the fixed outline were tried and none removed it without counting the reserve as capacity.
+     - Run congestion-1, with its cause recorded; the overflow stays listed in the run table
+   * - 3
+     - minor
+     - The integration notes named view files that ``make views`` did not write, and ``make views`` had not been seen to run.
+     - The notes name the files that ``make views`` writes, the abstract and timing models are committed as generated views, and sign-off holds them to a rebuild.
+     - ``make views`` in the release run, sign-off ``rebuilt``
+   * - 4
+     - minor
+     - The pending row ``limits_cells`` read the locked cell count as a size target, where it is a ceiling.
+     - Row dropped. The planned size is the synthesized count, stated in the plan's sizes and margins.
+     - ``signoff/pending``
+
+
+Review of the start spacing
+---------------------------
+
+The start spacing is an RTL change after the freeze, so it was reviewed by itself against the interface note, with failing cases run on the loader and the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - minor
+     - After a core reset in mid-message, the tail of the old message is taken as a beat 0 and then dropped, and the first whole message waited 260,000 cycles from it, where the interface note said that the first message after a reset is never held.
+     - The RTL follows the note's own rule that every beat 0 counts, including that of a dropped message. The note now states the case exactly in Start spacing and Input stream. Restarting the count at the context start instead, so that a dropped frame never counts, was not done, because it changes the rule that the benches and the model check to the cycle. The cost is one spacing after such a reset or after any dropped frame.
+     - Unit bench ``unit-loader-spacing`` (a reset between messages, a reset in mid-message, the spacing between whole messages)
+   * - 2
+     - serious
+     - A core reset clears START_SPACING, but the integration notes' start-up list and the interface note's reset section said that only run needs setting again, so an integrator would run unspaced at about 303,000 cycles a message.
+     - Both notes now write START_SPACING before run, at start-up and after every core reset.
+     - Document change; ``test=spacing`` and the register-port unit bench check that a core reset clears the register
+   * - 3
+     - minor
+     - No test applied a core reset in mid-message or while beat 0 was held with a non-zero spacing.
+     - A loader bench for these cases.
+     - ``unit-loader-spacing``
+   * - 4
+     - minor
+     - The four-state check never set run, so it never sampled ``in_ready`` where ``spacing_open``, a flop without reset, reaches it. A one-cycle reset leaves ``in_ready`` unknown for one cycle.
+     - A four-state loader bench with run set. It passes at the minimum reset of 8 cycles and fails at 1 cycle, as a bad input should.
+     - ``unit-loader-spacing-sim``

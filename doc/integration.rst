@@ -99,9 +99,10 @@ Start-up
 
 1. Assert ``rst_n`` for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with both clocks running. They may overlap in any order.
 2. Write the microprogram (UCODE_LO then UCODE_HI for each word) and the constants through the register port.
-3. Set CTRL.run. The block then accepts messages whenever a context is free.
+3. Write START_SPACING (260,000 at two lanes). Without it the starts are not spaced and a message takes about 303,000 cycles in place of 273,000.
+4. Set CTRL.run. The block then accepts messages whenever a context is free.
 
-The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later reset only the run bit needs setting again. While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. A register-port reset in mid-access abandons that access on the port side, and a write that the core had already performed stays done.
+The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later core reset START_SPACING, which the reset clears, is written again and then the run bit is set. While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. A register-port reset in mid-access abandons that access on the port side, and a write that the core had already performed stays done.
 
 A core reset abandons the point being sent without ``out_last``. The pairing unit must take as a point the 12 beats that end at a beat with ``out_last``, and discard any beats before them that no ``out_last`` closed.
 

@@ -161,7 +161,7 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 - A beat with ``in_last`` before the 16th ends the message early. That message is dropped, the framing error bit is set, and the next beat is beat 0 of a new message.
 - A 16th beat without ``in_last`` drops the message and sets the framing error bit. The loader then takes and discards beats up to and including the next beat with ``in_last``.
 
-A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped.
+A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. With START_SPACING set, the next message also waits the spacing from the dropped tail's first beat (see Start spacing).
 
 ``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
 
@@ -172,7 +172,7 @@ The loader keeps the first beats of messages at least START_SPACING cycles apart
 
 - Beat 0 is taken in cycle t only if t - t0 >= S, where t0 is the cycle in which the previous beat 0 was taken and S is the value that START_SPACING held in cycle t - 1.
 - Every beat 0 counts as t0, including that of a message that is later dropped for its framing. Discarded beats after a missing ``in_last`` do not count.
-- The cycles since t0 are counted in 20 bits and saturate at 2^20 - 1. A core reset sets the count to that maximum, so the first message after a reset is never held. A register-port reset leaves the count alone.
+- The cycles since t0 are counted in 20 bits and saturate at 2^20 - 1. A core reset sets the count to that maximum, so the first beat 0 after a reset is never held. After a core reset in mid-message, that beat 0 is the first beat of the old message's tail, which is then dropped, so the first whole message waits S cycles from it. A register-port reset leaves the count alone.
 - S = 0 and S = 1 hold nothing. A write to START_SPACING applies to a beat 0 that is already waiting: a value below the time already waited lets it go, and a higher value holds it until the new value has passed.
 
 With messages waiting and every other condition met, beat 0 is therefore taken exactly S cycles after the previous one. With S below the loader's own time for a message (about 2,070 cycles), the spacing holds nothing.
@@ -287,7 +287,7 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
      - the registered request, the synchronized acknowledge, ``reg_ack`` and ``reg_rdata``
      - everything in the core
 
-While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. An access that was already acknowledged completes normally, and an access that was waiting is acknowledged after the core leaves reset. A core reset abandons every message in the loader and the contexts and the point in the unloader, without an error bit. The memories keep their contents, so software only sets run again.
+While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. An access that was already acknowledged completes normally, and an access that was waiting is acknowledged after the core leaves reset. A core reset abandons every message in the loader and the contexts and the point in the unloader, without an error bit. The memories keep their contents, so software writes START_SPACING and sets run again.
 
 While the register port is in reset, ``reg_ack`` is low and no access starts. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done.
 

@@ -147,6 +147,8 @@ Loader
 
 The loader picks the lowest idle context at beat 0 of a message. It takes the four beats of a string into its buffer, then reduces the 512-bit string bit-serially, most significant bit first: acc = 2 acc + bit, less p if that is p or more, one bit a cycle. It writes the result into r_s of the context, then takes the next string. After the fourth write it starts the context (``start``), which also appends the context to the output order. A dropped message releases its context without starting it.
 
+Beside the loader a 20-bit counter holds the cycles since the last beat 0 was taken. It restarts at 1 with each beat 0, saturates at 2^20 - 1 and is set to that maximum by a core reset. Beat 0 is taken only once the count has reached ``START_SPACING``, so that waiting messages start exactly that far apart. The compare result is registered, to keep the 20-bit compare off the ``in_ready`` path. At two lanes a spacing of 260,000 cycles keeps the four contexts apart through the final inversion of Z, which they would otherwise reach together.
+
 Unloader
 --------
 
@@ -175,6 +177,8 @@ RTL freeze
 
 The RTL is frozen at commit 6964a21 with LANES = 2. From its synthesis the standard cells come to 20,229 um2 with every flop counted as its scan flop, and the macros to 11,717 um2. At 66% the core is 260.23 x 186.03 um (1.40:1), and the die, with 2.16 um between core and die edges, is 264.55 x 190.35 um, 50,356 um2. The outline is fixed at these figures. A later RTL change needs a reason from a report, a review finding or a failing test.
 
+One change followed the freeze, with the message interval of run full-message-1 as its reason: the start spacing beside the loader and its register (``START_SPACING``). It adds about 41 flops and two 20-bit compares, well inside the outline's margin. Together with the windowed microprogram, which is loaded at boot and changes no RTL, it brings the interval from 318,116 to 272,816 cycles (run full-message-2).
+
 Clock tree
 ----------
 
@@ -183,6 +187,11 @@ Clock tree
 The 58 macro clock pins (48 on the register file, 10 on the other memories) are scheduled deliberately. Each is taken off the tree early, so that it arrives about 60 ps before the flops that launch its address and write data. The macros need 50 ps of input hold at every corner. With the offset, the hold check reads clock-to-output plus wire against 50 + 8 - 60 = -2 ps, so no hold buffers are needed on the 146 inputs of each register-file macro. The read path gains the same 60 ps: 218 ps clock-to-output plus about 90 ps of wire and multiplexer into the capture register, against 808 ps. The cost falls on setup into the macros, which is short because the launching registers sit in the channel.
 
 Targets at every corner: insertion delay at most 380 ps at every flop and macro clock pin, and skew among flops of one clock at most 60 ps. Port budgets count from the mean clock arrival at the registers, and the port registers sit on leaves near that mean.
+
+Hold closure
+~~~~~~~~~~~~
+
+Hold at FF binds this block: the lanes' slot, staging and digit registers exchange data over one gate or none, across leaves up to 60 ps apart. Repair after the tree and at global route aims at 10 ps on estimated wires. After detailed routing the layout is extracted by the open extractor from its DEF, as sign-off extracts it, and the change stage repairs every end under 8 ps while keeping 15 ps of setup in hand. The 8 ps are the 5 ps that sign-off should keep at FF, and 3 ps for the wires of the repair's own buffers, which it times before they are routed. With the same extraction the flow and sign-off agree to 0.15 ps (run extract-1), so no further allowance is made for the timer. An end that the repair leaves short, because a buffer at its D pin would cost a long path into the same pin its setup, gets a buffer on the gate input by which its short path enters. Hold buffers must stay under 7% of the cell area.
 
 Power grid
 ----------
@@ -221,13 +230,25 @@ Sizes and margins
    * - scan flop area
      - 0.3645 um2
      - SDFHx1 against 0.2916 um2 for DFFHQNx1, so sizing the outline with plain flops would misstate utilization by about 2,600 um2
+   * - planned size
+     - 102,522 cells
+     - the synthesized count at ``LANES`` = 2 (run route-2); the locked count of 170,000 cells is a ceiling, not a size
+   * - message interval
+     - 272,816 cycles
+     - 6,652 products a message at 39 cycles is 259,400 with every slot busy; the start spacing of 260,000 cycles keeps the contexts apart through the final inversion (run full-message-2)
+   * - hold margin of the change stage
+     - 8 ps, with 15 ps of setup in hand
+     - sign-off's aim of 5 ps at FF, plus 3 ps for the repair's own wires, which it times before they are routed; flow and sign-off agree to 0.15 ps on the same extraction (run extract-1)
+   * - hold patch
+     - ends under 6 ps
+     - an end that the repair leaves under the aim gets a buffer on the last gate input of its short path, if every setup path through that input keeps 15 + 30 ps
 
 Verification
 ------------
 
 The reference model in ``model/`` implements RFC 9380 for the suite and the lane's word-level product, and is checked against the RFC's G2 vectors and, where installed, against ``py_ecc``. The instruction-level model ``model/seqsim.py`` runs the microcode images with the semantics of the interface note, and the microprogram is checked on it against the reference for the RFC vectors, random messages and the edge inputs Q0 = Q1 and Q0 = -Q1.
 
-The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and this plan, and judges the engine at its ports only. Its six runs are:
+The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and this plan, and judges the engine at its ports only. Its seven runs are:
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +267,9 @@ The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and
      - each reset at its minimum length, alone, together and in mid-traffic, an access and a beat in the first cycle after each, a core reset in each cycle of a transfer
    * - ``test=boot``
      - traffic waiting before the program is loaded, undefined operations and return-stack errors
+   * - ``test=spacing``
+     - beat 0 held exactly to ``START_SPACING`` while messages wait, a write to it while running, spacing 0, and the register and the count through each reset
 
-``make full-message`` runs nine messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight, and prints the message interval. Each unit also has a bench of its own under ``tests/unit/``.
+``make full-message`` runs 24 messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight and ``START_SPACING`` at 260,000, and prints the steady interval over points 7 to 19. Each unit also has a bench of its own under ``tests/unit/``.
 
 Two mutants drawn by sign-off change no output and survive every test. In the loader, the ``accept`` term of the string index update is redundant, because the only other state that accepts beats is entered with the beat count at 0 and never changes it there. In a slot, the clock-gate enable of digit q5 stuck at 1 loads q0 to q4 into q5 as well, but q5 is read only eight cycles after digit 5 is written, so every stray value is overwritten first.

@@ -114,3 +114,30 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 0 beyond stock
      - 22,903
+   * - extract-1
+     - 5a51813
+     - timing of the full-2 layout on each extraction, and the change stage's margin
+     - +19.9
+     - 0
+     - +0.2 (sign-off +0.1)
+     - 
+     - 
+     - 
+   * - congestion-1
+     - ace4f0d
+     - global route after the tree, pins in bit order, four floorplan and layer changes
+     - +3
+     - 0
+     - 
+     - 1,550 tracks, none of the changes taken
+     - 
+     - 
+   * - full-message-2
+     - 8eb091f
+     - RTL simulation, 24 messages, windowed program and start spacing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - interval 272,816 cycles
