@@ -141,3 +141,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 
      - interval 272,816 cycles
+   * - route-2
+     - 42013ba
+     - synthesis to GDS, start spacing, pins in bit order, open extractor, hold margin 8 ps
+     - +15.0
+     - 0
+     - +9.6 (shift +8.2)
+     - 2,988 tracks on 2,844 edges
+     - 0
+     - 22,935
