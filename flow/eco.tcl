@@ -17,7 +17,7 @@ report_stage 4_route
 proc worst_slack {delay} {
   with_output_to_variable text { report_checks -path_delay $delay -scenes {slow fast shift_slow shift_fast} -format slack_only }
   set worst 1e9
-  foreach {- group slack} [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)$} $text] {
+  foreach {- group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[0-9]+\.[0-9]+)$} $text] {
     set worst [expr {min($worst, $slack)}]
   }
   return $worst

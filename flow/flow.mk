@@ -11,7 +11,7 @@ place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.spef
 eco: $(PNR_DIR)/5_final.spef
-finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt
+finish: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log
 
 # Parasitics come from the open extractor, reading the stage's DEF as sign-off does, because the router's own
 # extraction left hold at FF 2.7 ps better than sign-off's: $(call extract_run,DEF,SPEF,LOG)
@@ -46,6 +46,18 @@ $(PNR_DIR)/5_final.spef: $(PNR_DIR)/5_final.odb flow/extract.tcl flow/settings.t
 
 $(PNR_DIR)/6_final_timing.rpt: $(PNR_DIR)/5_final.spef $(STAGE_SCRIPTS) flow/final_report.tcl
 	$(call pnr_run,flow/final_report.tcl,$(PNR_DIR)/6_report.log)
+
+$(PNR_DIR)/6_final_corners.log: $(PNR_DIR)/5_final.spef $(FLOW_SCRIPTS) constraints/h2c_func.sdc constraints/h2c_shift.sdc \
+                                flow/corner_report.tcl
+	rm -f $@
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner $(call pnr_run,flow/corner_report.tcl,$(PNR_DIR)/6_report_$${mode}_$$corner.log) \
+	      > /dev/null 2>&1 || { tail -n 5 $(PNR_DIR)/6_report_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^CORNER ' $(PNR_DIR)/6_report_$${mode}_$$corner.log >> $@; \
+	  done; \
+	done
+	cat $@
 
 # GDS
 # The memories have no layout of their own and stay empty cells
@@ -113,7 +125,7 @@ view_check:
 # SIGN-OFF
 # The whole layout is built as far as the GDS and the hand-off views, then judged by the sign-off command and by the
 # own checks
-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt views
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
 	test "$$(cat build/signoff-full.status)" -eq 0

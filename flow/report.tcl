@@ -9,7 +9,7 @@ proc report_stage {stage} {
     foreach {side delay} {setup max hold min} {
       with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format slack_only -digits 1 }
       set worst ""
-      foreach {- group slack} [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)$} $text] {
+      foreach {- group slack} [regexp -all -inline -line {^(\S.*?)\s+(-?[0-9]+\.[0-9]+)$} $text] {
         if {$worst eq "" || $slack < $worst} { set worst $slack }
       }
       dict set figures $scene $side $worst
