@@ -150,3 +150,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 2,988 tracks on 2,844 edges
      - 0
      - 22,935
+   * - full-3
+     - 059139b
+     - make test and make signoff from a clean checkout: FAIL on record only
+     - +20.5
+     - 0
+     - +5.9
+     - 
+     - 0 beyond stock
+     - 23,004
+   * - drc-2
+     - 42013ba
+     - DRC deck on another 108 windows
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond stock
+     - 
