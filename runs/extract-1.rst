@@ -76,3 +76,5 @@ With the flow and sign-off agreeing, the change stage can aim at the hold that s
      - 2.97%
 
 With the margin alone, the repair put a buffer at the D pin of ``gen_addsub[0].u_addsub.sum_value[202]``, whose long carry path into the same pin then lost 22.6 ps of setup. Kept from that, the repair left this one end at +4.0 ps, the only end under 6 ps in either mode. Its short path enters the last full adder by the carry input, through which the worst setup path has +588.7 ps, so the change stage now buffers that input instead (``patch_hold`` in ``flow/eco.tcl``, one buffer here). Detailed routing of the change was clean in each run.
+
+On the release layout (full-3) the worst hold at FF is an input port, and there the two-corner session of the change stage read 3.7 ps better than sign-off, because the SDC refers the port budgets to the register nearest the mean clock arrival over the corners loaded. The flow now also times the final layout one corner and one mode a session (``6_final_corners.log``), which reads +6.0 ps of hold at FF and +20.3 ps of setup at SS against sign-off's +5.9 and +20.5 ps.
