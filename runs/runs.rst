@@ -168,3 +168,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 0 beyond stock
      - 
+   * - rec-1
+     - 059139b
+     - record of the exception figures (sign-off, exceptions and constrained)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - full-4
+     - 010e908
+     - make test and make signoff from a clean checkout: SIGNOFF PASS, own checks passed
+     - +20.5
+     - 0
+     - +5.9
+     - 
+     - 0 beyond stock
+     - 23,004
