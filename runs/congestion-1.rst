@@ -54,4 +54,4 @@ Each change was judged at the first global route after the tree, with the same n
 
 None was taken. The region changes moved the overflow or broke timing, routability-driven placement was already in effect, and the wider strap pitch only moved the horizontal demand from M6 to M4. Holding back less of the upper layers brings the count near zero, but it does so by counting the reserve as capacity, which leaves exactly the room for later metal changes that the review row asks for, so we did not take it.
 
-What limits it is the horizontal demand of lane 1 in the north strip, which in the fixed outline cannot be given more height without moving the band, and the funnel of eastern nets into the corner of the add/subtract region. The layout keeps its overflow of about 1,500 tracks inside the held-back share, with detailed routing clean. Not tried: a fence that spreads lane 1 along the strip, and a register-file band moved south to give the north strip more height.
+What limits it is the horizontal demand of lane 1 in the north strip, which in the fixed outline cannot be given more height without moving the band, and the funnel of eastern nets into the corner of the add/subtract region. The layout keeps its overflow inside the held-back share, with detailed routing clean. On the start-spacing netlist (route-2, the released layout) it came to 2,988 tracks after the repair on the global routes, in the same two places. Not tried: a fence that spreads lane 1 along the strip, and a register-file band moved south to give the north strip more height.
