@@ -186,3 +186,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 0 beyond stock
      - 23,004
+   * - release-1
+     - 010e908
+     - sign-off with the release bars on the full-4 layout: SIGNOFF PASS
+     - +20.5
+     - 0
+     - +5.9
+     - 
+     - 0 beyond stock
+     - 23,004
