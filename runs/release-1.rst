@@ -45,3 +45,8 @@ The command does not record figures in a release run, so the record of the relea
     figures: bench_cycles_per_product=38.81 synth_cells=1.0249e+05 die_area_um2=50356 core_area_um2=48410 cell_area_um2=23004 wire_length_um=1.5835e+06 power_mw=287.69 period_ns=0.833 setup_slack_ns=0.020525 hold_slack_ns=0.005895 ...
 
 Not judged by this run: antenna rules (the kit has none), frozen items and faults (none configured), and the windows of the die outside the DRC deck's draw (the same draw as full-4).
+
+rec-2
+-----
+
+``signoff run signoff/h2c.toml --only size,placement,bench,slack --record`` on the same layout renewed eight figures of ``runs/signoff.csv`` (cell counts and areas, the bench figure, the period and both slacks: setup +20.5 ps, hold +5.9 ps). The power and wire figures in the file are those of full-2 (287.7 mW, 1.558 m), within 2% of the release's 287.7 mW and 1.584 m, as the record check of full-4 and release-1 found; the exception figures are rec-1's.

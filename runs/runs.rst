@@ -195,3 +195,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 0 beyond stock
      - 23,004
+   * - rec-2
+     - 6230edd
+     - record of the release layout's cell, bench and slack figures
+     - +20.5
+     - 0
+     - +5.9
+     - 
+     - 
+     - 23,004
