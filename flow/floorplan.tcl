@@ -164,26 +164,6 @@ source $flow_dir/pdn.tcl
 # SCAN FLOPS
 source $flow_dir/scan_swap.tcl
 
-# UNIT REGIONS
-# Each add/subtract unit is drawn to a compact region beside the band, unit 0 north and unit 1 south, both about the
-# middle of the register file, so that its 384-bit carry network stays short. Other cells may share the regions.
-# The groups are made after the swap, so that they hold the scan flops.
-set band_top [expr {$band_middle + $macro_gap_y / 2 + $regfile_height + $macro_halo}]
-set band_bottom [expr {$band_middle - $macro_gap_y / 2 - $regfile_height - $macro_halo}]
-set band_centre [expr {($band_west + $const_west) / 2.0}]
-lassign $addsub_region region_width region_height
-foreach unit {0 1} {
-  set region [odb::dbRegion_create $block addsub_$unit]
-  $region setRegionType INCLUSIVE
-  set low_x [expr {round(($band_centre - $region_width / 2) * $dbu)}]
-  set low_y [expr {round(($unit == 0 ? $band_top : $band_bottom - $region_height) * $dbu)}]
-  odb::dbBox_create $region $low_x $low_y [expr {$low_x + round($region_width * $dbu)}] [expr {$low_y + round($region_height * $dbu)}]
-  set group [odb::dbGroup_create $region addsub_$unit]
-  foreach inst [$block getInsts] {
-    if {[string match "gen_addsub?$unit?.*" [string map {\\ ""} [$inst getName]]]} { $group addInst $inst }
-  }
-}
-
 # The constraints name registers, so they are read once the swap has made the scan flops
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

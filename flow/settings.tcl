@@ -62,7 +62,6 @@ set hold_band 1.62               ;# soft blockage along each pin edge, kept for 
 set macro_gap_y 4.32             ;# between the two register-file rows, and between stacked macros
 set end_inset 5.4                ;# core edge to the microcode and constant blocks
 
-set addsub_region {86.4 21.6}   ;# width and height of each add/subtract unit's region
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -90,7 +89,9 @@ set signal_layers M2-M7           ;# M1 holds the cell pins and rails
 set clock_layers M4-M7
 
 # PLACEMENT
-set place_density 0.72
+# The cells of the synthesized netlist fill about 56% of the core outside the macros; the target leaves room for the
+# repair and hold buffers and spreads the logic evenly instead of packing it against free space (run congestion-2)
+set place_density 0.62
 set scan_chains 16
 set lockup_latch DLLx1_ASAP7_75t_L
 
