@@ -1,15 +1,15 @@
 name,figure,value
 h2c,bench_cycles_per_product,38.81
-h2c,cell_area_um2,23003.8
+h2c,cell_area_um2,23006
 h2c,core_area_um2,48409.8
 h2c,die_area_um2,50356.3
 h2c,excepted_endpoints,606
 h2c,exceptions,14
-h2c,hold_slack_ns,0.005895
+h2c,hold_slack_ns,0.010706
 h2c,max_delays_ns,4.833
 h2c,period_ns,0.833
-h2c,power_mw,287.715
-h2c,setup_slack_ns,0.020525
+h2c,power_mw,287.077
+h2c,setup_slack_ns,0.026866
 h2c,synth_cells,102488
 h2c,timed_endpoints,146765
-h2c,wire_length_um,1.55766e+06
+h2c,wire_length_um,1.38338e+06
