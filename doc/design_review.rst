@@ -149,8 +149,8 @@ Review of the routed design at freeze
    * - 2
      - minor
      - Global routing ended 1,434 tracks over capacity, in the limb-4 channel, so a later metal change there has no room.
-     - The cause was found in the congestion report (lane 1 along the north edge, and the mouth of the limb-4 channel at the corner of add/subtract unit 1). Four changes in the fixed outline were tried and none removed it without counting the reserve as capacity.
-     - Run congestion-1, with its cause recorded; the overflow stays listed in the run table
+     - Congestion-1 placed the overflow in the north strip and at the mouth of the limb-4 channel, and none of its four changes removed it without counting the reserve as capacity. Congestion-2 read the congestion report against the cell density and found the cause: the add/subtract units' placement regions, which held only the units' registers and which the placer kept all other cells out of, so that the rows beside them were packed to about 85%. The regions were dropped and placement aims at a density of 0.62: 216 tracks over the adjusted capacity after the repair on the global routes (from 2,988), within the band and about half of it at the limb-4 channel of copy B.
+     - Runs congestion-1 and congestion-2, and the flow of full-5; the remaining overflow stays listed in the run table
    * - 3
      - minor
      - The integration notes named view files that ``make views`` did not write, and ``make views`` had not been seen to run.

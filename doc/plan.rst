@@ -165,12 +165,14 @@ Floorplan
 The outline is a rectangle of about 1.4:1, sized so that the standard cells of the synthesized netlist, each flop counted as its scan flop, plus the macros fill 66% of the core. It is fixed at RTL freeze. The floorplan script computes it from the netlist and finds every macro by its master and the generate indices in its name.
 
 - The register file forms a band across the middle. Copy A is the upper row and copy B the lower. Each limb has a column with its two halves side by side, the west one in MY and the east one in R0, so that their pin edges (all on the west side of the abstract, on M4) face a shared channel. The address, capture and write registers of the column sit in that channel.
-- Lane 0 and add/subtract unit 0 lie north of the band, lane 1 and unit 1 south of it.
+- The lanes and the add/subtract units are placed by the placer, with no region or fence. This departs from the architecture's floorplan, which puts lane 0 and unit 0 north of the band and lane 1 and unit 1 south of it: a region for each lane and its unit across the whole strip on its side kept the other units' logic (about 3,400 um2) out of both strips, and global routing then failed in the limb-4 channel; with a ring left along the core edges it routed 2,773 tracks over capacity and missed setup (run congestion-2). In the layout, both add/subtract units lie south of the band near its middle, about two-thirds of lane 0's registers north of the band and half of lane 1's.
 - The microcode macros lie at the west end, beside the loader and the input-stream pins. The constant macros lie at the east end, beside the unloader and the output-stream pins.
 - The register port, scan, clock and reset pins lie on the south edge near its centre.
 - Macros are placed in R0 or MY only, on a grid that keeps rows, sites and the pin tracks aligned. Rows stop a halo short of each macro, and a soft blockage along each pin edge keeps the placer out of the strip where hold buffers for the macro inputs may be needed.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Global placement aims at a density of 0.62, a little above the 56% of the core outside the macros that the synthesized cells fill, so that the logic spreads evenly and the repair and hold buffers find room beside it. Earlier layouts drew each add/subtract unit's registers into a compact region beside the band, at a density of 0.72. The placer kept every other cell out of those regions, which stayed a third full while the rows beside them were packed to about 85%, and global routing overflowed by 2,988 tracks along their edges. Without them and at 0.62 it ends 216 tracks over, 203 of them within the band's height, where the channels' registers reach the macro pins on M4, and 115 in and at the mouth of the limb-4 channel of copy B; and setup at SS after the repair on the global routes rose from -0.8 to +20.3 ps (run congestion-2).
 
 RTL freeze
 ~~~~~~~~~~
