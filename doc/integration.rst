@@ -92,7 +92,7 @@ The block is fed at its M9 straps, which run the full height of the core and are
 
 .. include:: handoff_supply.rst
 
-The current a strap in the table is the block's current shared evenly over the straps of its net. The sign-off's IR analysis writes a current for every segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``). Summed over the vias from each M9 strap down to M8, those of run full-4 give 411 mA a net, 5.1 to 21.1 mA a VDD strap and 3.2 to 21.2 mA a VSS strap, the least at the west edge and the most across the middle of the die, where the lanes lie. The chip grid should be sized for the highest strap, not the mean. The power counts each register-file macro at 1.8 mW and each microcode or constant macro at 1.2 mW, the estimates of the specification, since the SRAMs have no power model. The block holds its own static drop to 2% a rail from its straps, so the drop of the chip grid up to them adds to it and must be budgeted at the chip level.
+The current a strap in the table is the block's current shared evenly over the straps of its net. The sign-off's IR analysis writes a current for every segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``). Summed over the vias from each M9 strap down to M8 (``python3 flow/views/strap_currents.py`` on the two tables), those of run full-5 give 410 mA a net, 5.4 to 21.1 mA a VDD strap and 4.0 to 21.4 mA a VSS strap, the least at the west edge and the most across the middle of the die, where the lanes lie. The chip grid should be sized for the highest strap, not the mean. The power counts each register-file macro at 1.8 mW and each microcode or constant macro at 1.2 mW, the estimates of the specification, since the SRAMs have no power model. The block holds its own static drop to 2% a rail from its straps, so the drop of the chip grid up to them adds to it and must be budgeted at the chip level.
 
 Start-up
 --------
