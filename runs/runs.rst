@@ -204,3 +204,39 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 
      - 23,004
+   * - congestion-2
+     - 9e88cff
+     - global route after the tree, seven floorplans; regions dropped, density 0.62 taken
+     - +20.3 (taken variant, after the repair on the global routes)
+     - 
+     - +10.0 at FF, estimated
+     - 2,988 to 216
+     - 
+     - 22,772
+   * - full-5
+     - 027ed38, df473e3
+     - make finish and make signoff from a clean checkout; first sign-off failed the record only (wire 11% shorter), second SIGNOFF PASS, own checks passed
+     - +26.9
+     - 0
+     - +10.7
+     - 216
+     - 0 beyond stock
+     - 23,006
+   * - rec-3
+     - c22539d
+     - record of the full-5 layout's size, placement, routing, power and slack figures
+     - +26.9
+     - 0
+     - +10.7
+     - 
+     - 
+     - 23,006
+   * - release-2
+     - df473e3
+     - sign-off with the release bars on the full-5 layout: SIGNOFF PASS
+     - +26.9
+     - 0
+     - +10.7
+     - 216
+     - 0 beyond stock
+     - 23,006
