@@ -238,6 +238,9 @@ Sizes and margins
    * - message interval
      - 272,816 cycles
      - 6,652 products a message at 39 cycles is 259,400 with every slot busy; the start spacing of 260,000 cycles keeps the contexts apart through the final inversion (run full-message-2)
+   * - placement density
+     - 0.62
+     - the synthesized cells, flops as scan flops, fill about 56% of the core outside the macros; the rest is room for the repair and hold buffers, spread evenly (run congestion-2)
    * - hold margin of the change stage
      - 8 ps, with 15 ps of setup in hand
      - sign-off's aim of 5 ps at FF, plus 3 ps for the repair's own wires, which it times before they are routed; flow and sign-off agree to 0.15 ps on the same extraction (run extract-1)

@@ -240,3 +240,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 216
      - 0 beyond stock
      - 23,006
+   * - drc-3, drc-4
+     - df473e3
+     - DRC deck on two more draws of 108 windows of the full-5 layout (seeds 2 and 3)
+     - 
+     - 
+     - 
+     - 
+     - 0 beyond stock
+     - 
