@@ -249,3 +249,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 
      - 0 beyond stock
      - 
+   * - ci-3
+     - 675a40e
+     - .ci/run on a fresh clone with an empty HOME: passed in 23 minutes; the routed DEF equals full-5's
+     - +26.7 (flow, routed)
+     - 0
+     - +1.4 at FF before the change stage
+     - 216
+     - 0 router violations
+     - 22,772
