@@ -161,21 +161,24 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 - A beat with ``in_last`` before the 16th ends the message early. That message is dropped, the framing error bit is set, and the next beat is beat 0 of a new message.
 - A 16th beat without ``in_last`` drops the message and sets the framing error bit. The loader then takes and discards beats up to and including the next beat with ``in_last``.
 
-A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. With START_SPACING set, the next message also waits the spacing from the dropped tail's first beat (see Start spacing).
+A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. A dropped message never holds the next one (see Start spacing).
 
 ``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
 
 Start spacing
 ~~~~~~~~~~~~~
 
-The loader keeps the first beats of messages at least START_SPACING cycles apart. This spreads the four contexts over the microprogram, so that they do not all reach the final inversion of Z at the same time and leave the lanes idle. The rule is exact:
+The loader keeps the first beats of whole messages at least START_SPACING cycles apart. This spreads the four contexts over the microprogram, so that they do not all reach the final inversion of Z at the same time and leave the lanes idle. A message is kept when its 16th beat is taken with ``in_last``, and dropped otherwise (see Input stream). The rule is exact:
 
-- Beat 0 is taken in cycle t only if t - t0 >= S, where t0 is the cycle in which the previous beat 0 was taken and S is the value that START_SPACING held in cycle t - 1.
-- Every beat 0 counts as t0, including that of a message that is later dropped for its framing. Discarded beats after a missing ``in_last`` do not count.
-- The cycles since t0 are counted in 20 bits and saturate at 2^20 - 1. A core reset sets the count to that maximum, so the first beat 0 after a reset is never held. After a core reset in mid-message, that beat 0 is the first beat of the old message's tail, which is then dropped, so the first whole message waits S cycles from it. A register-port reset leaves the count alone.
-- S = 0 and S = 1 hold nothing. A write to START_SPACING applies to a beat 0 that is already waiting: a value below the time already waited lets it go, and a higher value holds it until the new value has passed.
+- Beat 0 is taken in cycle t only if c(t) >= S, where S is the value that START_SPACING held in cycle t - 1 and c(t) is the count of cycles since t0, the cycle in which beat 0 of the last kept message was taken.
+- Only the beat 0 of a kept message counts as t0. A dropped message, for its framing or for a core reset in mid-message, leaves the count running from the last kept message's beat 0, as if the dropped beats had never come. Discarded beats after a missing ``in_last`` do not count either. The loader takes over the kept message's count within two cycles of its 16th beat, while its last string is still being reduced, so no beat 0 can see the change before it is complete.
+- The count has 20 bits and saturates at 2^20 - 1. A core reset sets it to that maximum, so the first beat 0 after a core reset is never held by the spacing. After a core reset in mid-message, the old message's tail is taken as a new message once run is set again and a context is free, never held by the spacing, and is dropped at its ``in_last`` with the framing error bit set. The first whole message after it is not held either. A register-port reset leaves the count alone.
+- S = 0 and S = 1 hold nothing. A write to START_SPACING changes no count. The core performs the write in one ``clk`` cycle after ``reg_req`` rises and before ``reg_ack`` rises, and the new value applies to a beat 0 that is already waiting from the second cycle after that: a value below the count lets it go, and a higher value holds it until the count reaches the new value. Between ``reg_req`` rising and ``reg_ack`` rising, a waiting beat 0 may be governed by either value. From ``reg_ack`` rising, the new value governs.
+- A beat 0 that waits is held by the same count whether its message will be kept or dropped, since the loader cannot know until the last beat. When a drop and a waiting beat 0 meet, the beat 0 waits for the count as it stands: a message dropped in cycle t changes nothing in cycle t + 1, so the next beat 0 may be taken in cycle t + 1 if c(t + 1) >= S. A message dropped at its beat 0 (a beat 0 with ``in_last``) is taken once c >= S, and the next beat 0 needs no further wait.
 
-With messages waiting and every other condition met, beat 0 is therefore taken exactly S cycles after the previous one. With S below the loader's own time for a message (about 2,070 cycles), the spacing holds nothing.
+With whole messages waiting and every other condition met, beat 0 is therefore taken exactly S cycles after the previous one. After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed. With S below the loader's own time for a message (about 2,070 cycles), the spacing holds nothing.
+
+Release 1.1 counted every beat 0, that of a dropped message too, so a dropped message held the next one for a further spacing. Release 1.2 counts only kept messages, as above.
 
 Output stream
 -------------
@@ -280,7 +283,7 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
      - what it leaves
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - loader and its start-spacing count, sequencer contexts and scoreboard, lanes, add/subtract units, unloader and its order queue, run bit, START_SPACING, ERROR, MSG_IN, MSG_OUT
+     - loader, its start-spacing count (set to its maximum), sequencer contexts and scoreboard, lanes, add/subtract units, unloader and its order queue, run bit, START_SPACING, ERROR, MSG_IN, MSG_OUT
      - register file, microcode and constant memories, the register-port handshake
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
@@ -314,6 +317,9 @@ Where requests meet
    * - start spacing
      - a START_SPACING write and a waiting beat 0
      - the compare in a cycle uses the value of the cycle before, so the new value governs the waiting beat 0 from the second cycle after the write is performed
+   * - start-spacing count
+     - a dropped message, a kept message's 16th beat and a waiting beat 0
+     - a kept message moves the count to the cycles since its beat 0, a dropped one leaves it running, and a waiting beat 0 compares against the count of its own cycle, so a beat 0 may follow a drop in the next cycle
    * - microcode and constant memories
      - register-port writes against fetches and reads
      - writes are refused while any message is in the block (see above), so they never meet a fetch
