@@ -8,6 +8,9 @@ THREADS ?= 8
 LANES ?= 2
 SYNTH_DIR ?= build/synth
 PNR_DIR ?= build/pnr
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH_NETLIST := $(ECO_DIR)/patch/loader_spacing_patch.v
 
 export SYNTH_DIR PNR_DIR
 export FLOW_THREADS := $(THREADS)
@@ -35,6 +38,13 @@ $(SYNTH_DIR)/h2c_engine.v: tools/synth.tcl constraints/h2c_func.sdc $(RTL_SOURCE
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
 	tools/cell_mix.sh $(SYNTH_DIR)/synth_cells.txt | tee $(SYNTH_DIR)/cell_mix.txt
+
+# The logic of the start-spacing ECO, mapped alone for the layout stage to place
+$(ECO_PATCH_NETLIST): tools/synth_patch.tcl eco/loader_spacing_patch.v eco/loader_spacing_patch.sdc
+	mkdir -p $(@D)
+	$(SYNTH_TOOL) tools/synth_patch.tcl $@ eco/loader_spacing_patch.v eco/loader_spacing_patch.sdc loader_spacing_patch \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(@D)/synth.log || true
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
