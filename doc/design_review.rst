@@ -197,3 +197,104 @@ The start spacing is an RTL change after the freeze, so it was reviewed by itsel
      - The four-state check never set run, so it never sampled ``in_ready`` where ``spacing_open``, a flop without reset, reaches it. A one-cycle reset leaves ``in_ready`` unknown for one cycle.
      - A four-state loader bench with run set. It passes at the minimum reset of 8 cycles and fails at 1 cycle, as a bad input should.
      - ``unit-loader-spacing-sim``
+
+
+Review of the start-spacing ECO
+-------------------------------
+
+Release 1.2 changes the start spacing after sign-off, as an ECO, so the change was reviewed by itself against the requirements, the interface note, the RTL patch and the ECO's patch logic, by reviewers who had no part in it. The first round read the first version of the change. The second read the final one, in which the kept count takes over a cycle after the kept message's 16th beat and the patch logic reads register outputs only. Each round ran a bench of its own that models the note's rule and checks ``in_ready`` for every waiting beat 0 (four seeds of 30 million cycles with about 3,100 core resets each, and directed runs), and a SAT proof of the patch logic against the RTL. Both benches fail on the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - serious
+     - The loader unit benches and the top-level bench's spacing monitor still modelled the release 1.1 rule, so they failed on the new RTL (a mid-message reset, back-to-back messages), and no top-level test dropped a message with the spacing set.
+     - The benches count from the last kept beat 0, and a top-level test drops messages at every beat with the spacing set.
+     - ``unit-loader``, ``unit-loader-spacing`` (37 cases), ``test=drops``
+   * - 2
+     - minor
+     - The plan described the release 1.1 counter, and row 1 of the start-spacing review above said that counting only kept messages was not done.
+     - The plan's loader paragraph describes the kept count, and the freeze section the ECO.
+     - Document change
+   * - 3
+     - minor
+     - The note said that after a core reset the old message's tail is taken at once. It waits for run, is reduced string by string and is dropped at its ``in_last`` with the framing error bit set.
+     - The note says so.
+     - ``unit-loader-spacing`` (resets after beats 0, 7 and 14), ``test=drops`` (core reset at a spacing of 50,000)
+   * - 4
+     - minor
+     - The note tied a START_SPACING write to the cycle in which it is performed, which the ports do not show.
+     - The note bounds it by ``reg_req`` and ``reg_ack``: either value may govern between them, the new one from ``reg_ack`` rising.
+     - ``test=drops`` and ``test=spacing`` (writes while beat 0 waits, checked against the handshake)
+   * - 5
+     - minor
+     - The reset table listed the start-spacing count as cleared, where a core reset sets it to its maximum.
+     - Table corrected.
+     - ``unit-loader-spacing`` (first message after a reset not held)
+   * - 6
+     - minor
+     - The note said that a core reset in mid-message leaves the count running from the last kept beat 0, which contradicts the reset setting it to its maximum.
+     - Only a framing drop leaves the count running.
+     - ``unit-loader-spacing`` (2^20 - 1 after a mid-message reset), ``test=drops``
+   * - 7
+     - minor
+     - The register table and the note's first sentence said beat 0s are at least START_SPACING apart, which drops and resets break at the ports.
+     - Both now measure from the first beat of the last kept message, between core resets.
+     - ``test=drops`` (back-to-back drops)
+   * - 8
+     - minor
+     - The cycle of a drop was undefined after a missing ``in_last``, and a beat 0 after a one-beat message waits again if START_SPACING is raised meanwhile.
+     - The note defines the drop cycle and adds the raise.
+     - ``unit-loader-spacing`` (16th beat without ``in_last``, back-to-back drops under a rise)
+   * - 9
+     - minor
+     - The rule gave only a condition for taking beat 0, and "exactly S apart" is false below the loader's own time.
+     - Beat 0 is taken in the first cycle in which every condition holds, max(S, L) apart.
+     - ``unit-loader-spacing`` (S = 0 and S = 1), ``test=spacing``
+   * - 10
+     - minor
+     - The input-stream section said ``in_ready`` falls for 512 cycles after every fourth beat of a string, but an early ``in_last`` there drops the message and the next beat 0 may follow at once.
+     - Sentence corrected.
+     - ``unit-loader-spacing`` (drops at beats 3, 7 and 11)
+   * - 11
+     - none found
+     - The patch logic against the RTL, register by register: since_kept, kept and spacing_open over every state and input, with no reachability.
+     - None needed. Four mutated patches fail the same proof.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO layout
+   * - 12
+     - none found
+     - A drop in each beat of a message, and a 16th beat without ``in_last`` with 1 to 5 discarded beats.
+     - None needed.
+     - ``unit-loader-spacing`` (16 cases), ``test=drops``
+   * - 13
+     - none found
+     - A drop while a beat 0 waits, and a beat 0 in the cycle after a drop.
+     - None needed.
+     - ``unit-loader-spacing`` (drop ending 3 to 0 cycles before the count reaches S), ``test=drops``
+   * - 14
+     - none found
+     - A core reset in the cycle in which the 16th beat is offered with ``in_last``, and in the cycle after it is taken, when the kept flop is set and the count not yet taken over. Such a message counts as kept but never starts, which changes nothing, since the reset sets the count to its maximum.
+     - None needed.
+     - ``unit-loader-spacing`` (both cycles)
+   * - 15
+     - none found
+     - Back-to-back drops, and START_SPACING written during a drop and while beat 0 waits.
+     - None needed.
+     - ``unit-loader-spacing``, ``test=drops``
+   * - 16
+     - none found
+     - The 20-bit saturation: S = 2^20 - 1 and 2^20 - 2 after a kept message, a kept message stalled past 2^20 cycles, and the first message after a reset at S = 2^20 - 1.
+     - None needed.
+     - ``unit-loader-spacing`` (2^20 - 1 after a kept message and after a reset)
+   * - 17
+     - none found
+     - The four-state start, where neither ``spacing_open`` nor ``kept`` has a reset.
+     - None needed. The bench passes at the minimum reset of 8 cycles and fails at 1.
+     - ``unit-loader-spacing-sim``, own ``xprop_sim`` on the ECO layout

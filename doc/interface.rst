@@ -163,20 +163,20 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 
 A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. A dropped message never holds the next one (see Start spacing).
 
-``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
+``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, unless an early ``in_last`` on it drops the message, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
 
 Start spacing
 ~~~~~~~~~~~~~
 
-The loader keeps the first beats of whole messages at least START_SPACING cycles apart. This spreads the four contexts over the microprogram, so that they do not all reach the final inversion of Z at the same time and leave the lanes idle. A message is kept when its 16th beat is taken with ``in_last``, and dropped otherwise (see Input stream). The rule is exact:
+Between core resets, the loader takes the first beat of a message at least START_SPACING cycles after the first beat of the last kept message. This spreads the four contexts over the microprogram, so that they do not all reach the final inversion of Z at the same time and leave the lanes idle. A message is kept when its 16th beat is taken with ``in_last``, and dropped otherwise (see Input stream). The rule is exact:
 
-- Beat 0 is taken in cycle t only if c(t) >= S, where S is the value that START_SPACING held in cycle t - 1 and c(t) is the count of cycles since t0, the cycle in which beat 0 of the last kept message was taken.
-- Only the beat 0 of a kept message counts as t0. A dropped message, for its framing or for a core reset in mid-message, leaves the count running from the last kept message's beat 0, as if the dropped beats had never come. Discarded beats after a missing ``in_last`` do not count either. The loader takes over the kept message's count within two cycles of its 16th beat, while its last string is still being reduced, so no beat 0 can see the change before it is complete.
+- Beat 0 is taken in the first cycle t in which it is offered, the run bit is set, a context is free and c(t) >= S. S is the value that START_SPACING held in cycle t - 1, and c(t) is the count of cycles since t0, the cycle in which beat 0 of the last kept message was taken.
+- Only the beat 0 of a kept message counts as t0. A message dropped for its framing leaves the count running from the last kept message's beat 0, as if its beats had never come. Discarded beats after a missing ``in_last`` do not count either. The loader takes over the kept message's count within two cycles of its 16th beat, while its last string is still being reduced, so no beat 0 can see the change before it is complete.
 - The count has 20 bits and saturates at 2^20 - 1. A core reset sets it to that maximum, so the first beat 0 after a core reset is never held by the spacing. After a core reset in mid-message, the old message's tail is taken as a new message once run is set again and a context is free, never held by the spacing, and is dropped at its ``in_last`` with the framing error bit set. The first whole message after it is not held either. A register-port reset leaves the count alone.
 - S = 0 and S = 1 hold nothing. A write to START_SPACING changes no count. The core performs the write in one ``clk`` cycle after ``reg_req`` rises and before ``reg_ack`` rises, and the new value applies to a beat 0 that is already waiting from the second cycle after that: a value below the count lets it go, and a higher value holds it until the count reaches the new value. Between ``reg_req`` rising and ``reg_ack`` rising, a waiting beat 0 may be governed by either value. From ``reg_ack`` rising, the new value governs.
-- A beat 0 that waits is held by the same count whether its message will be kept or dropped, since the loader cannot know until the last beat. When a drop and a waiting beat 0 meet, the beat 0 waits for the count as it stands: a message dropped in cycle t changes nothing in cycle t + 1, so the next beat 0 may be taken in cycle t + 1 if c(t + 1) >= S. A message dropped at its beat 0 (a beat 0 with ``in_last``) is taken once c >= S, and the next beat 0 needs no further wait.
+- A beat 0 that waits is held by the same count whether its message will be kept or dropped, since the loader cannot know until the last beat. A message is dropped in the cycle in which the beat with ``in_last`` that ends it is taken: the early beat itself, or after a missing ``in_last`` the last discarded beat. A drop in cycle t changes nothing in cycle t + 1, so the next beat 0 may be taken in cycle t + 1 if c(t + 1) >= S. A message dropped at its beat 0 (a beat 0 with ``in_last``) is taken once c >= S, and the next beat 0 then waits no further unless START_SPACING is raised meanwhile.
 
-With whole messages waiting and every other condition met, beat 0 is therefore taken exactly S cycles after the previous one. After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed. With S below the loader's own time for a message (about 2,070 cycles), the spacing holds nothing.
+With whole messages waiting and every other condition met, each beat 0 is therefore taken max(S, L) cycles after the previous one, where L is the loader's own time for a message (about 2,070 cycles). After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed.
 
 Release 1.1 counted every beat 0, that of a dropped message too, so a dropped message held the next one for a further spacing. Release 1.2 counts only kept messages, as above.
 
@@ -242,7 +242,7 @@ The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr`
    * - 0x000A
      - START_SPACING
      - read/write
-     - [19:0] least number of ``clk`` cycles between the first beats of two messages (see Start spacing), 0 for none. Bits 31 to 20 read 0. Cleared by a core reset.
+     - [19:0] least number of ``clk`` cycles from the first beat of a kept message to the next first beat (see Start spacing), 0 for none. Bits 31 to 20 read 0. Cleared by a core reset.
    * - 0x1000 + 2i
      - UCODE_LO
      - write

@@ -147,7 +147,9 @@ Loader
 
 The loader picks the lowest idle context at beat 0 of a message. It takes the four beats of a string into its buffer, then reduces the 512-bit string bit-serially, most significant bit first: acc = 2 acc + bit, less p if that is p or more, one bit a cycle. It writes the result into r_s of the context, then takes the next string. After the fourth write it starts the context (``start``), which also appends the context to the output order. A dropped message releases its context without starting it.
 
-Beside the loader a 20-bit counter holds the cycles since the last beat 0 was taken. It restarts at 1 with each beat 0, saturates at 2^20 - 1 and is set to that maximum by a core reset. Beat 0 is taken only once the count has reached ``START_SPACING``, so that waiting messages start exactly that far apart. The compare result is registered, to keep the 20-bit compare off the ``in_ready`` path. At two lanes a spacing of 260,000 cycles keeps the four contexts apart through the final inversion of Z, which they would otherwise reach together.
+Beside the loader two 20-bit counters saturate at 2^20 - 1. The message count restarts at 1 with each beat 0. The kept count holds the cycles since beat 0 of the last kept message: a flop notes the 16th beat of a kept message, and in the next cycle the kept count takes over the message count. A dropped message leaves the kept count alone, and a core reset sets both counts to their maximum. Beat 0 is taken only once the kept count has reached ``START_SPACING``, so that waiting messages start exactly that far apart. The compare result is registered, to keep the 20-bit compare off the ``in_ready`` path. At two lanes a spacing of 260,000 cycles keeps the four contexts apart through the final inversion of Z, which they would otherwise reach together.
+
+Release 1.1 had the message count alone, so a dropped message's beat 0 held the next message for a further spacing. Release 1.2 adds the kept count and its flop as an ECO on the signed-off layout (see RTL freeze).
 
 Unloader
 --------
@@ -180,6 +182,8 @@ RTL freeze
 The RTL is frozen at commit 6964a21 with LANES = 2. From its synthesis the standard cells come to 20,229 um2 with every flop counted as its scan flop, and the macros to 11,717 um2. At 66% the core is 260.23 x 186.03 um (1.40:1), and the die, with 2.16 um between core and die edges, is 264.55 x 190.35 um, 50,356 um2. The outline is fixed at these figures. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 One change followed the freeze, with the message interval of run full-message-1 as its reason: the start spacing beside the loader and its register (``START_SPACING``). It adds about 41 flops and two 20-bit compares, well inside the outline's margin. Together with the windowed microprogram, which is loaded at boot and changes no RTL, it brings the interval from 318,116 to 272,816 cycles (run full-message-2).
+
+A second change, for release 1.2, counts the spacing from the last kept message only, so that a dropped message or a core reset in mid-message no longer holds the next message for a spacing. It is made as an ECO on the signed-off layout of release 1.1, with the RTL and test changes as patches in ``eco/``, so that ``make signoff`` still builds release 1.1. It adds 21 flops and about 120 gates and removes the old compare.
 
 Clock tree
 ----------
