@@ -42,6 +42,16 @@ Beside them it leaves the logs of its sessions (``views.log``, ``timing_model_sl
 
 The netlist is the routed one without fill, decap and tap cells, which carry no logic. The kit has one set of extraction rules, so the one SPEF file serves SS, TT and FF. The constraints are written flat from the layout for each mode, with the port budgets referred to the register that the budgets name (see below).
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is an ECO on the layout of release 1.1 (see the plan's RTL freeze section). Its views are written by ``make eco-views`` from the ECO layout into ``build/eco/handoff``, with the same files as above, and its abstract and timing models are committed in ``eco/views/``. For the chip it changes:
+
+- Nothing at the pins: the outline, the pin shapes and the pin order are held to release 1.1's by sign-off's frozen check, and the abstract differs only in the blockages that the rerouted wires leave on the lower layers.
+- The timing models, by at most 0.5 ps in any table (the output transition of ``in_ready``, whose driver now has more load), although the change reads ``in_valid``, ``in_last`` and ``in_ready`` and puts 21 more sinks on the clock tree's leaves.
+- The scan chains: chains 1, 2, 3 and 5 hold 6, 5, 5 and 5 more flops, and chains 2, 3 and 5 now invert from end to end. The scan tables below and the scan description follow the ECO layout.
+- The function, as the interface note's start spacing gives it: a dropped message or a core reset in mid-message no longer holds the next message for a spacing. The start-up sequence is the same.
+
 Timing models
 -------------
 

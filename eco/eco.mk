@@ -36,6 +36,22 @@ eco-bench: $(ECO_SRC)/.patched
 eco-full-message: $(ECO_SRC)/.patched
 	$(MAKE) -C $(ECO_SRC) --no-print-directory full-message
 
+# What the change gains: one core reset in mid-message among 32 messages, on the patched RTL and on release 1.1's
+# RTL with the same bench, which fails there because the first whole message after the reset waits a spacing
+ECO_BEFORE_SRC := $(ECO_DIR)/src-before
+
+$(ECO_BEFORE_SRC)/.patched: eco/tests.patch $(ECO_SOURCE_FILES) eco/eco.mk
+	rm -rf $(ECO_BEFORE_SRC)
+	mkdir -p $(ECO_BEFORE_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_BEFORE_SRC)/
+	patch -d $(ECO_BEFORE_SRC) -p1 --no-backup-if-mismatch -s < eco/tests.patch
+	touch $@
+
+.PHONY: eco-full-message-reset
+eco-full-message-reset: $(ECO_SRC)/.patched $(ECO_BEFORE_SRC)/.patched
+	@echo "release 1.1 RTL:"; $(MAKE) -C $(ECO_BEFORE_SRC) --no-print-directory full-message-reset || true
+	@echo "patched RTL:"; $(MAKE) -C $(ECO_SRC) --no-print-directory full-message-reset
+
 # SYNTHESIS OF THE PATCHED RTL
 # The reference for the equivalence of the ECO layout
 eco-synth: $(ECO_SRC)/build/synth/h2c_engine.v
