@@ -258,3 +258,39 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 216
      - 0 router violations
      - 22,772
+   * - eco-1
+     - c48fbae and later
+     - ECO stage on release 1.1's layout, from next-state taps (-197 ps) to flop-output taps and hold mended at three pins
+     - +26.7 (flow)
+     - 0
+     - +8.4 at FF (flow)
+     - 216, from release 1.1
+     - 0 router violations
+     - 22,954 (flow)
+   * - full-message-3
+     - 93cfa6a
+     - new bench cases on the patched and release 1.1 RTL; 24 messages, and 32 with a core reset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-2
+     - 93cfa6a
+     - whole sign-off of the ECO layout, stopped: parasitics and hold failed at the new flops, unescaped names
+     - +26.9
+     - 0
+     - -4.7 at FF
+     - 
+     - 0 beyond stock
+     - 
+   * - eco-3
+     - 3a68d21
+     - whole sign-off of the ECO layout with --record: SIGNOFF PASS
+     - +26.9
+     - 0
+     - +8.4 at FF
+     - 216, from release 1.1
+     - 0 beyond stock
+     - 23,023
