@@ -278,6 +278,10 @@ The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and
      - traffic waiting before the program is loaded, undefined operations and return-stack errors
    * - ``test=spacing``
      - beat 0 held exactly to ``START_SPACING`` while messages wait, a write to it while running, spacing 0, and the register and the count through each reset
+   * - ``test=drops`` (release 1.2)
+     - the next whole message after drops at each beat, after back-to-back drops and a one-beat message, with ``START_SPACING`` raised and lowered during a drop, and after a core reset in mid-message, each to the cycle from the last kept beat 0
+
+In release 1.2 the bench's spacing monitor measures from the last kept beat 0, which it finds from the beats it sees taken, and ``make full-message-reset`` runs 32 messages with one core reset in mid-message.
 
 ``make full-message`` runs 24 messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight and ``START_SPACING`` at 260,000, and prints the steady interval over points 7 to 19. Each unit also has a bench of its own under ``tests/unit/``.
 
