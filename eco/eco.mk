@@ -111,8 +111,10 @@ eco-equiv: $(ECO_PNR_DIR)/5_final.odb $(ECO_SRC)/build/synth/h2c_engine.v
 	$(MAKE) -C $(ECO_SRC) --no-print-directory equiv EQUIV_DB=$(abspath $(ECO_PNR_DIR))/5_final.odb
 
 # SIGN-OFF
-# The own checks run in the copy, whose RTL and tests are the patched ones
+# The own checks run in the copy, whose RTL and tests are the patched ones. The clock-arrival check also writes its
+# note into doc/, which the copy leaves out, so it gets a folder of its own there.
 eco-own-checks:
+	mkdir -p $(ECO_SRC)/doc
 	$(MAKE) -C $(ECO_SRC) --no-print-directory own_checks CHECK_DB=$(abspath $(ECO_PNR_DIR))/5_final.odb \
 	  CHECK_SPEF=$(abspath $(ECO_PNR_DIR))/5_final.spef CHECK_DIR=$(ECO_CHECK_DIR) HANDOFF_DIR=
 
