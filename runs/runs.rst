@@ -294,3 +294,30 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 216, from release 1.1
      - 0 beyond stock
      - 23,023
+   * - full-6
+     - ee9a631
+     - clean checkout: make test, make eco-signoff (release 1.1's layout equal to full-5's, ECO layout equal to eco-3's): SIGNOFF PASS; own checks failed one of five on a missing doc folder, then passed
+     - +26.9
+     - 0
+     - +8.4 at FF
+     - 216, from release 1.1
+     - 0 beyond stock
+     - 23,023
+   * - ci-4
+     - 9bd168c
+     - .ci/run on a fresh clone with an empty HOME: passed in 53 minutes beside full-6's sign-off; the routed DEF equals full-6's
+     - +26.7 (flow, routed)
+     - 0
+     - 
+     - 216
+     - 0 router violations
+     - 22,772
+   * - release-3
+     - ee9a631
+     - signoff run signoff/h2c-eco.toml --release on full-6's layout: SIGNOFF PASS, nothing open
+     - +26.9
+     - 0
+     - +8.4 at FF
+     - 216, from release 1.1
+     - 0 beyond stock
+     - 23,023
