@@ -1,7 +1,7 @@
 Chamaeleon-H2C interface
 ========================
 
-The engine takes the four 512-bit strings that the SHA-256 expander makes for one message, maps them to a point of the BLS12-381 G2 subgroup (RFC 9380, suite BLS12381G2_XMD:SHA-256_SSWU_RO_), and sends the affine point to the pairing units. This note gives what is seen at the ports and registers, fully enough to verify the block from it.
+The engine takes the four 512-bit strings that the SHA-256 expander makes for one message, maps them to a point of the BLS12-381 G2 subgroup (RFC 9380, suite ``BLS12381G2_XMD:SHA-256_SSWU_RO_``), and sends the affine point to the pairing units. This note gives what is seen at the ports and registers, fully enough to verify the block from it.
 
 Ports
 -----

@@ -1,7 +1,7 @@
 Chamaeleon-H2C design plan
 ==========================
 
-Chamaeleon-H2C is one hash-to-curve engine of the signature accelerator. It maps the four 512-bit strings of a message to a point of the BLS12-381 G2 subgroup, as RFC 9380 specifies for the suite BLS12381G2_XMD:SHA-256_SSWU_RO_, and sends the affine point to the pairing units. It is one flat ASAP7 block at 833 ps with 34 SRAM macros. The ports and registers are in the interface note. This note is the specification of what lies behind them.
+Chamaeleon-H2C is one hash-to-curve engine of the signature accelerator. It maps the four 512-bit strings of a message to a point of the BLS12-381 G2 subgroup, as RFC 9380 specifies for the suite ``BLS12381G2_XMD:SHA-256_SSWU_RO_``, and sends the affine point to the pairing units. It is one flat ASAP7 block at 833 ps with 34 SRAM macros. The ports and registers are in the interface note. This note is the specification of what lies behind them.
 
 Data flow
 ---------

@@ -1,5 +1,5 @@
 congestion-1: global-route overflow, its cause and four changes tried
-====================================================================
+=====================================================================
 
 Global routing of the cts-4 layout ended 1,434 tracks over the adjusted capacity, and the layout with the pins in bit order (commit of this record) ended 1,550 tracks over at the first global route after the tree. Detailed routing was clean in both, because every overflowing edge still has free tracks: the overflow is taken from the 25% of each layer that is held back for the detailed router.
 

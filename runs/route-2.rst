@@ -1,5 +1,5 @@
 route-2: start-spacing RTL, pins in bit order, open extractor and hold margin
-============================================================================
+=============================================================================
 
 The first layout of the RTL with the start spacing (commit 42013ba, synthesis 102,522 cells), with every bus in bit order along its edge, parasitics from the open extractor after routing and after the change stage, and the change stage's 8 ps hold margin. It ran from synthesis to GDS in 17 minutes at 8 threads, in the frozen outline (264.55 x 190.35 um, 66.06% starting utilization).
 
