@@ -136,5 +136,6 @@ ROUTE_CHECK_DB ?= $(PNR_DIR)/4_route.odb
 route_check: $(ROUTE_CHECK_DB) $(basename $(ROUTE_CHECK_DB)).spef flow/route_check.tcl signoff/pending
 	ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(call pnr_run,flow/route_check.tcl,$(PNR_DIR)/route_check.log)
 
+FLOORPLAN_CHECK_LOG ?= $(PNR_DIR)/floorplan_check.log
 floorplan_check: $(PNR_DIR)/2_place.odb
-	$(call pnr_run,flow/checks/floorplan_check.tcl,$(PNR_DIR)/floorplan_check.log)
+	$(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX) )$(call pnr_run,flow/checks/floorplan_check.tcl,$(FLOORPLAN_CHECK_LOG))

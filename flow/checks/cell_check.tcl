@@ -10,6 +10,12 @@ set hold_share_limit 7.0          ;# percent of standard-cell area, strictly und
 set slvt_share_limit 25.0         ;# percent of standard cells, at most
 set utilization_tolerance 0.5     ;# points about the starting utilization
 
+# A level with a ceiling of its own gives it in percent, and its starting utilization passes at or under it
+set utilization_max [expr {[info exists ::env(UTILIZATION_MAX)] ? [string trim $::env(UTILIZATION_MAX)] : ""}]
+if {$utilization_max ne "" && ![string is double -strict $utilization_max]} {
+  error "UTILIZATION_MAX is not a number: $utilization_max"
+}
+
 proc area_of {master} {
   upvar #0 dbu dbu
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
@@ -96,7 +102,14 @@ result slvt_cells $slvt_share $slvt_share_limit [expr {$cell_count > 0 && $slvt_
 set starting [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
 set final [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
-result utilization $starting $target [expr {$netlist_cells > 0 && abs($starting - $target) <= $utilization_tolerance}] \
+if {$utilization_max eq ""} {
+  set utilization_limit $target
+  set utilization_fits [expr {abs($starting - $target) <= $utilization_tolerance}]
+} else {
+  set utilization_limit $utilization_max
+  set utilization_fits [expr {$starting <= $utilization_max}]
+}
+result utilization $starting $utilization_limit [expr {$netlist_cells > 0 && $utilization_fits}] \
   [format "%.2f %% from the %d synthesized cells as scan flops and the macros on a core of %.1f um2; %.2f %% now, with taps and every added cell but fillers and decaps" \
     $starting $netlist_cells $core_area $final]
 

@@ -8,7 +8,12 @@ CHECK_SPEF ?=
 CHECK_THREADS ?= 4
 CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
 CHECK_NETLIST ?= $(CHECK_DIR)/$(CHECK_STAGE).v
-CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_SPEF=$(CHECK_SPEF) FLOW_THREADS=$(CHECK_THREADS)
+CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_SPEF=$(CHECK_SPEF) FLOW_THREADS=$(CHECK_THREADS) \
+  $(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX))
+
+# A level whose outline was fixed by another gives its ceiling of starting utilization in percent (for example
+# UTILIZATION_MAX=70). Left empty, the cell and floorplan checks hold the settings' target within 0.5 points.
+UTILIZATION_MAX ?=
 
 CHECKS := clock_check cell_check clock_arrival scan_sim xprop_sim
 

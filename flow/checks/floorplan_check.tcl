@@ -51,9 +51,21 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - 100.0 * $target_utilization) <= 0.5 && $plain_flops == 0}] \
-  [format "%.2f %% of the core from the netlist's cells as scan flops and the macros (target %.0f %%), %d plain flops left; %.2f %% with taps and buffers" \
-    $utilization [expr {100.0 * $target_utilization}] $plain_flops $placed_utilization]
+
+# A level with a ceiling of its own gives it in percent through UTILIZATION_MAX
+set utilization_max [expr {[info exists ::env(UTILIZATION_MAX)] ? [string trim $::env(UTILIZATION_MAX)] : ""}]
+if {$utilization_max eq ""} {
+  set utilization_fits [expr {abs($utilization - 100.0 * $target_utilization) <= 0.5}]
+  set utilization_limit [format "target %.0f %%" [expr {100.0 * $target_utilization}]]
+} elseif {[string is double -strict $utilization_max]} {
+  set utilization_fits [expr {$utilization <= $utilization_max}]
+  set utilization_limit [format "at most %g %%" $utilization_max]
+} else {
+  error "UTILIZATION_MAX is not a number: $utilization_max"
+}
+result utilization [expr {$utilization_fits && $plain_flops == 0}] \
+  [format "%.2f %% of the core from the netlist's cells as scan flops and the macros (%s), %d plain flops left; %.2f %% with taps and buffers" \
+    $utilization $utilization_limit $plain_flops $placed_utilization]
 
 set aspect [expr {[microns [$core dx]] / [microns [$core dy]]}]
 result aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] [format "core %.2f x %.2f um, %.3f wide to 1 (target %.2f)" \
