@@ -1,0 +1,128 @@
+# THE 1.4 GHZ GRADE
+# Release 1.2's sources (the released ones with the ECO's patches) with the grade's changes on top, built and laid
+# out in a copy of their own, which keeps its own build folder. The released sources are never touched.
+GRADE_DIR ?= build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_FILES := $(shell find grade/constraints grade/flow grade/rtl grade/tests -type f 2>/dev/null)
+GRADE_CONFIG := signoff/h2c1400.toml
+GRADE_BUILD := $(GRADE_DIR)/build
+GRADE_PNR_DIR := $(GRADE_BUILD)/pnr
+GRADE_HANDOFF_DIR := $(GRADE_BUILD)/handoff
+GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
+
+.PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-synth grade-place grade-route grade-finish grade-views \
+        grade-signoff grade-own-checks grade-equiv grade-route-check grade-full-message
+
+# PATCHED SOURCES
+# The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The tree is put
+# together aside and copied over the last one by content, so that a file keeps its date unless it changed and the
+# copy's flow redoes only the stages whose inputs changed. The copy's build folder lies beside it.
+GRADE_STAGE := $(GRADE_DIR)/next
+
+grade-src: $(GRADE_SRC)/.patched
+
+$(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending grade/grade.mk
+	rm -rf $(GRADE_STAGE)
+	mkdir -p $(GRADE_STAGE)/doc $(GRADE_STAGE)/signoff $(GRADE_DIR)/build
+	cp -r $(ECO_SOURCES) $(GRADE_STAGE)/
+	cp signoff/pending $(GRADE_STAGE)/signoff/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $(GRADE_STAGE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	cd grade && for file in $(patsubst grade/%,%,$(GRADE_FILES)); do \
+	  mkdir -p ../$(GRADE_STAGE)/$$(dirname $$file) && cp $$file ../$(GRADE_STAGE)/$$file || exit 1; \
+	done
+	mkdir -p $(GRADE_SRC)
+	rsync -rc --delete --exclude /build --exclude /.patched $(GRADE_STAGE)/ $(GRADE_SRC)/
+	ln -sfn ../build $(GRADE_SRC)/build
+	rm -rf $(GRADE_STAGE)
+	touch $@
+
+# TESTS ON THE GRADE'S RTL
+# The bench is release 1.2's, run at the grade's period
+GRADE_BENCH = BENCH_PERIOD=+period_ns=0.714
+
+grade-test: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) test $(GRADE_BENCH)
+
+grade-unit: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) unit
+
+grade-bench: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) bench $(GRADE_BENCH)
+
+grade-bench-sim: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) bench-sim $(GRADE_BENCH)
+
+grade-full-message: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) full-message $(GRADE_BENCH)
+
+# LAYOUT
+# The copy runs the released flow on its own build folder, with the grade's constraints and settings. Its stages
+# are those of the released flow, so `make -C build/grade/src place` and the like work there too.
+grade-synth: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) synth
+
+grade-place: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) place
+
+grade-route: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) route
+
+grade-finish: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) finish
+
+# Worst setup slack at SS by unit, with each unit's worst path, on a stage's database: make grade-units STAGE=2_place
+STAGE ?= 2_place
+.PHONY: grade-units
+grade-units: $(GRADE_SRC)/.patched
+	cd $(GRADE_SRC) && UNIT_STAGE=$(STAGE) $(call pnr_run,flow/unit_slack.tcl,build/pnr/$(STAGE)_units.log) > /dev/null 2>&1 \
+	  || { tail -n 5 build/pnr/$(STAGE)_units.log; exit 1; }
+	grep '^UNIT' $(GRADE_PNR_DIR)/$(STAGE)_units.log
+
+# HAND-OFF VIEWS
+# Written in the copy into build/grade/build/handoff; the abstract and the timing models are committed in grade/views
+grade-views: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) views
+
+grade-views-commit: grade-views
+	mkdir -p grade/views
+	for view in $(COMMITTED_VIEWS); do cp $(GRADE_HANDOFF_DIR)/$$view grade/views/ || exit 1; done
+
+grade-view-check: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) view_check
+
+# CHECKS
+# The own checks run in the copy with the grade's utilization limit of at most 70%
+GRADE_UTILIZATION_MAX := 70
+grade-own-checks: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) own_checks UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) HANDOFF_DIR=
+
+grade-route-check: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) route_check ROUTE_CHECK_DB=$(ROUTE_CHECK_STAGE)
+
+grade-floorplan-check: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) floorplan_check UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX)
+
+grade-equiv: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) equiv EQUIV_DB=$(EQUIV_STAGE)
+
+ROUTE_CHECK_STAGE ?= build/pnr/5_final.odb
+EQUIV_STAGE ?= build/pnr/6_final.odb
+
+grade-early: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR_DIR)/2_place.def --out build/signoff-grade-early
+
+# SIGN-OFF
+# The frozen table holds the grade to release 1.2's layout, which the ECO builds
+grade-signoff: grade-views | $(ECO_PNR_DIR)/5_final.spef
+	signoff run $(GRADE_CONFIG) --out build/signoff-grade; echo $$? > build/signoff-grade.status
+	failed=0; \
+	for check in grade-own-checks grade-route-check grade-equiv; do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "GRADE CHECKS $$failed of 3 failed"; \
+	test $$failed -eq 0
+	test "$$(cat build/signoff-grade.status)" -eq 0
+
+signoff: grade-signoff
