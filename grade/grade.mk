@@ -15,18 +15,20 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
         grade-signoff grade-own-checks grade-equiv grade-route-check grade-full-message
 
 # PATCHED SOURCES
-# The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The tree is put
+# The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
+# run table go along for the route check and the strap currents of the views. The tree is put
 # together aside and copied over the last one by content, so that a file keeps its date unless it changed and the
 # copy's flow redoes only the stages whose inputs changed. The copy's build folder lies beside it.
 GRADE_STAGE := $(GRADE_DIR)/next
 
 grade-src: $(GRADE_SRC)/.patched
 
-$(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending grade/grade.mk
+$(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending runs/signoff.csv grade/grade.mk
 	rm -rf $(GRADE_STAGE)
-	mkdir -p $(GRADE_STAGE)/doc $(GRADE_STAGE)/signoff $(GRADE_DIR)/build
+	mkdir -p $(GRADE_STAGE)/doc $(GRADE_STAGE)/signoff $(GRADE_STAGE)/runs $(GRADE_DIR)/build
 	cp -r $(ECO_SOURCES) $(GRADE_STAGE)/
 	cp signoff/pending $(GRADE_STAGE)/signoff/
+	cp runs/signoff.csv $(GRADE_STAGE)/runs/
 	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $(GRADE_STAGE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	cd grade && for file in $(patsubst grade/%,%,$(GRADE_FILES)); do \
 	  mkdir -p ../$(GRADE_STAGE)/$$(dirname $$file) && cp $$file ../$(GRADE_STAGE)/$$file || exit 1; \

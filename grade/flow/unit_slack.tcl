@@ -1,14 +1,18 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# A stage's database, at SS, with the func constraints: on estimated wires before routing, on its parasitics after
+# A stage's database, at SS, with the func constraints: on estimated wires before routing, on its parasitics after.
+# From the tree on, the constraints are read again behind it, so that the clocks propagate.
 set stage $::env(UNIT_STAGE)
 read_db $pnr_dir/$stage.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
+if {![string match 2_* $stage]} {
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+}
 if {[file exists $pnr_dir/$stage.spef]} {
   read_parasitics $pnr_dir/$stage.spef
 } else {
-  if {![string match 2_* $stage]} { set ::clock_tree_built 1; read_sdc $func_sdc }
   estimate_parasitics -placement
 }
 
