@@ -286,3 +286,115 @@ In release 1.2 the bench's spacing monitor measures from the last kept beat 0, w
 ``make full-message`` runs 24 messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight and ``START_SPACING`` at 260,000, and prints the steady interval over points 7 to 19. Each unit also has a bench of its own under ``tests/unit/``.
 
 Two mutants drawn by sign-off change no output and survive every test. In the loader, the ``accept`` term of the string index update is redundant, because the only other state that accepts beats is entered with the beat count at 0 and never changes it there. In a slot, the clock-gate enable of digit q5 stuck at 1 loads q0 to q4 into q5 as well, but q5 is read only eight cycles after digit 5 is written, so every stray value is overwritten first.
+
+The 1.4 GHz grade
+-----------------
+
+The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released sources, constraints and flow are not changed, so releases 1.1 and 1.2 rebuild as they were.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register path at SS has the following to spend, with the figures of the grade's first routed layout (run grade-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+     - source
+   * - period
+     - 833 ps
+     - 714 ps
+     -
+   * - clock to output of an LVT scan flop (``SDFHx1`` to ``x2``, QN)
+     - 75 ps
+     - 75 ps
+     - 60 to 90 ps with its load in the path reports
+   * - library setup
+     - 22 ps
+     - 22 ps
+     - ``SDFHx1`` at SS
+   * - setup uncertainty
+     - 25 ps
+     - 25 ps
+     - the specification
+   * - OCV on the clock branches below their common point
+     - 10 ps
+     - 10 ps
+     - 5% early and late on about 100 ps of each branch; the common part comes back as reconvergence credit
+   * - left for logic and wire, derated
+     - 701 ps
+     - 582 ps
+     - period less the four lines above
+   * - the same, before the 5% late derate
+     - 667 ps
+     - 554 ps
+     - divided by 1.05
+
+Skew between the launching and capturing leaves adds to or takes from this, up to the tree's 50 ps. The worst stage of release 1.1 needed about 660 ps, so every stage had to become about 110 ps (17%) shorter. At 833 ps the paths that came nearest were the add/subtract sum, the multiplier's last stage, the microcode read into the sequencer's hazard check and the loader's reduction loop.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are shares of the period, and the SDC derives each from its clock's period in exact arithmetic (``45 * 714 / 100.0``), so that none is rounded below the share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+   * - ``in_*`` and ``in_ready``
+     - 45% of ``clk``
+     - 375 ps
+     - 321.3 ps
+   * - ``out_*`` and ``out_ready``
+     - 50% of ``clk``
+     - 415 ps
+     - 357 ps
+   * - ``reg_*``
+     - 45% of ``reg_clk``
+     - 1.8 ns
+     - 1.8 ns
+   * - ``rst_n`` and the register-port crossing, as maximum delays
+     - one ``clk`` period
+     - 833 ps
+     - 714 ps
+
+The scan ports keep 400 ps in the functional mode, where ``scan_en`` is held low, and the shift mode is the same at both grades (10 ns).
+
+Memory paths and the macro lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have one typical view, so their delays take a 10% derate. A read gives data 218 ps after the macro clock, 240 ps with the derate. The macro clock arrives about 60 ps ahead of the flops in the channel, so the wire and multiplexer from a macro to its capture register have 714 - 25 - 22 - 240 + 60 = 487 ps, less about 10 ps of clock OCV. The write and address paths into a macro lose the same 60 ps: 714 - 60 - 25 - 55 (setup 50 ps with the derate) - 75 = about 500 ps for a wire of a few microns from the channel. Hold into a macro needs 50 ps plus 8 ps of uncertainty, which the lead covers by itself (50 + 8 - 60 = -2 ps before any clock to output).
+
+The lead is a property of the tree, not of the period, so we read it again from the clock-arrival table of the grade's layout rather than scaling it. That table gives the macro pins 61 to 81 ps ahead of their flops at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at FF on the write clocks of copy A. The read paths keep several hundred picoseconds at 714 ps, so nothing is gained by a larger lead, and a smaller one would eat the hold slack at FF. The lead therefore stays at 60 ps.
+
+Area
+~~~~
+
+The outline is the chip's slot and sets the die cost, so it does not grow. One point of utilization is about 484 um2 of cells in it, or about 1,300 scan flops. The specification allows the grade at most 70% starting utilization, which keeps the placed density, with taps, repair, tree and hold buffers (about four points more), under about 74%. Synthesis at 714 ps gives 20,286 um2 of cells with the flops counted as scan flops, 66.11% with the macros, against 66.10% for release 1.2 (run grade-1).
+
+Where the time came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took the steps in the specification's order and judged each on placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty in.
+
+1. Release 1.2's RTL synthesized at 714 ps and placed in release 1.2's floorplan (run grade-1). Synthesis reads the period from the constraints and builds its adders and products for it. The placement stage's repair sizes cells and swaps them to SLVT where a path needs it, as it does at 833 ps. Placed setup at SS is +9.3 ps, with 14.5% SLVT cells against 7.1% at 833 ps.
+2. Threshold voltage and sizing. The flow's repair after the tree, on the global routes and in the change stage does this at every stage, with SLVT up to the limit of a quarter of the cells. After the tree the add/subtract sum misses by 60 ps, on a skew of 46 ps between its launching and capturing leaves. The repair on the global routes and detailed routing bring the routed layout to +18.0 ps at SS with 15.2% SLVT, and the change stage leaves +10.5 ps in a session with one corner loaded (run grade-2).
+3. Restructuring inside a stage and added stages were not needed, because no path report showed a stage that threshold voltage and sizing could not close. The RTL of the grade is release 1.2's, so the pipeline, the digit loop (five of eight cycles), the write-port order, the scoreboard, the flag busy bit and the credits are unchanged, and so is every cycle count at the ports, including the loader's 512 cycles a string with ``in_ready`` low.
+
+The cost of the grade is therefore in cells, not flops: the routed layout has 126,899 cells of 23,171 um2 against release 1.2's 122,908 of 22,954 um2 (run grade-2), mostly repair buffers, 750 more hold buffers and the resized cells of the sum and product paths, and SLVT on 14.9% of the cells against 3.2%.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its structure and settings: the trunk on M5 and M6, the macro branch with its lead, a clock slew of 75 ps at SS on estimated wires and a skew target of 50 ps. Insertion must stay at most 380 ps at every flop and macro clock pin, skew among flops at most 60 ps, and clock-pin slew at typical at most 60 ps. More SLVT and larger drivers shorten the short paths as well, so hold repair grows. The change stage keeps its margin of 8 ps, so that sign-off keeps at least 5 ps at FF, which is the grade's own goal, and hold buffers must stay under 7% of the cell area.
+
+Power
+~~~~~
+
+For static IR drop each register-file macro is counted at 2.1 mW and each microcode or constant macro at 1.4 mW, the 833 ps estimates scaled with the clock. These remain estimates, since the SRAMs have no power model.
