@@ -298,3 +298,43 @@ Release 1.2 changes the start spacing after sign-off, as an ECO, so the change w
      - The four-state start, where neither ``spacing_open`` nor ``kept`` has a reset.
      - None needed. The bench passes at the minimum reset of 8 cycles and fails at 1.
      - ``unit-loader-spacing-sim``, own ``xprop_sim`` on the ECO layout
+
+Review of the 1.4 GHz grade
+---------------------------
+
+The grade was reviewed against the requirements, the plan's grade section and the draft limits, by a reviewer with no part in it, working cases against the built design's specification and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 20
+     - serious
+     - A loader reduction at two cycles a bit holds ``in_ready`` low for 1,024 cycles a string, not 512, so in ``test=workload`` the fourth context starts at least 512 cycles later than the bench allows, and the grade fails the fixed bench.
+     - The loader keeps 512 cycles a string at the ports. Only the last 132 of its steps may take two cycles, since p lies between 2^380 and 2^381. In the event the reduction loop closed at 714 ps in one cycle a bit (23.6 ps placed, run grade-1), so the loader is release 1.2's.
+     - ``test=workload`` and ``test=streams`` on the grade's RTL and both netlists (sign-off's bench and gatesim of ``h2c1400``), the loader's unit bench in the grade's copy
+   * - 21
+     - serious
+     - The own cell and floorplan checks fail beyond 0.5 points from 66%. Release 1.2 is at 66.10%, so a third add/subtract stage (at least 764 flops, 66.7%) fails before synthesis at 714 ps upsizes anything.
+     - The outline stays. The grade's starting utilization is held to at most 70% in it, and each check takes its level's limit (``UTILIZATION_MAX``), with the released rule as the default.
+     - Own utilization check of ``h2c1400`` (66.11%), floorplan check in CI, both seen to fail once at a 60% ceiling (run checks-1)
+   * - 22
+     - serious
+     - A define in ``rtl/`` to keep the releases buildable leaves ``rtl/`` as release 1.1 rather than 1.2, puts a new module file into the released synthesis, and renumbers the generated cells that release 1.2's frozen table names. Nothing would show it until that table failed.
+     - The released sources stay as they are. The grade's changes live in ``grade/`` and are applied to a copy after the ECO's patches. ``make signoff`` compares the rebuilt netlists and final layouts of releases 1.1 and 1.2 with the sums of run full-6.
+     - ``make release_checksums`` in ``make signoff``, seen to fail once on a changed byte (run checks-1); ``frozen`` of ``h2c-eco``
+   * - 23
+     - minor
+     - 45% of 714 ps is 321.3 ps. An SDC that copies a rounded 321 ps gives less than the limit and fails the sdc check.
+     - The SDC derives each budget from its period in exact arithmetic (``45 * $clk_period / 100.0``).
+     - Sign-off ``sdc`` of ``h2c1400``
+   * - 24
+     - minor
+     - The requirements say the digit loop cannot take added stages, and the plan said its stages are never added to, while the grade may add a multiplier stage.
+     - The bound is eight cycles, and the loop may go from five to six only after restructuring inside the stages has been tried. In the event no stage was added, and the loop stays at five of eight cycles.
+     - Placed and routed timing by unit (runs grade-1 and grade-2); the lane's unit bench, unchanged
