@@ -86,9 +86,12 @@ grade-units: $(GRADE_SRC)/.patched
 grade-views: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) views
 
+# The tables that the views write into the copy's doc/ are kept in grade/doc for the integration notes
+GRADE_TABLES := handoff_clocks.rst handoff_scan.rst handoff_supply.rst clock_arrival.rst
 grade-views-commit: grade-views
-	mkdir -p grade/views
+	mkdir -p grade/views grade/doc
 	for view in $(COMMITTED_VIEWS); do cp $(GRADE_HANDOFF_DIR)/$$view grade/views/ || exit 1; done
+	for table in $(GRADE_TABLES); do cp $(GRADE_SRC)/doc/$$table grade/doc/ || exit 1; done
 
 grade-view-check: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) view_check
@@ -97,7 +100,8 @@ grade-view-check: $(GRADE_SRC)/.patched
 # The own checks run in the copy with the grade's utilization limit of at most 70%
 GRADE_UTILIZATION_MAX := 70
 grade-own-checks: $(GRADE_SRC)/.patched
-	$(GRADE_MAKE) own_checks UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) HANDOFF_DIR=
+	$(GRADE_MAKE) own_checks UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) CHECK_DB=build/pnr/5_final.odb \
+	  CHECK_SPEF=build/pnr/5_final.spef HANDOFF_DIR=
 
 grade-route-check: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) route_check ROUTE_CHECK_DB=$(ROUTE_CHECK_STAGE)
@@ -109,7 +113,7 @@ grade-equiv: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) equiv EQUIV_DB=$(EQUIV_STAGE)
 
 ROUTE_CHECK_STAGE ?= build/pnr/5_final.odb
-EQUIV_STAGE ?= build/pnr/6_final.odb
+EQUIV_STAGE ?= build/pnr/5_final.odb
 
 grade-early: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) place
