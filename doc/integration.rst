@@ -122,3 +122,25 @@ Test
 Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks come from the scan clock. The chains use SDFH flops with inverting outputs, so the data inverts at every flop, and the table says which chains invert from end to end. Lockup latches hold the last bit of a segment where the chain changes clock. Positions count the flops from the scan input, and the latch locations are in um from the die's south-west corner. ``h2c_engine_scan_order.csv`` lists every flop and latch of each chain in shift order, with its cell, clock and location. Shifting never writes a memory, since ``scan_en`` holds every memory enable off.
 
 .. include:: handoff_scan.rst
+
+The 1.4 GHz grade
+-----------------
+
+The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of run grade-2, which sign-off passed in grade-3. For the chip it changes:
+
+- Nothing at the pins. The outline, the pin shapes and the pin order are held to release 1.2's by sign-off's frozen check (0 changes), and the pin table is release 1.2's line for line.
+- The clock of the streams: ``clk`` at 714 ps. The budgets outside the block are 321.3 ps for the input stream (45%), 357 ps for the output stream (50%, 10 fF load) and 1.8 ns for the register port (45% of ``reg_clk``, unchanged).
+- The timing models. They are those of a new layout, and the model check holds them to it within 0.58 ps (``make grade-view-check``).
+- The clock latency: the flops of ``clk`` are reached 271.5 to 314.5 ps after the clock port at SS, at a mean of 290.1 ps against release 1.2's 299.8 ps, and the port flops at a mean of 293.3 ps against 301.6 ps. The chip's tree for the grade must be balanced to these figures, not to release 1.2's.
+- The power: 332.6 mW on the workload at TT (estimate), so 475 mA a supply net, and 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap from sign-off's IR tables (run grade-3), with the macros counted at 2.1 and 1.4 mW. The static drop inside the block is 0.64% at worst.
+- The scan chains, which are stitched anew by location, 2,125 to 2,126 flops each.
+
+The start-up sequence and START_SPACING (260,000) are release 1.2's. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run grade-function-1). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
+
+.. include:: ../grade/doc/handoff_clocks.rst
+
+.. include:: ../grade/doc/handoff_supply.rst
+
+.. include:: ../grade/doc/handoff_scan.rst
+
+The grade's clock-arrival note is ``grade/doc/clock_arrival.rst``: its macro clock pins lead their flops by 61 to 81 ps at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at the macros.

@@ -80,25 +80,27 @@ The other checks (lock, rebuilt, size, placement, structure, design, grid, bench
 
 The frozen table held the pins, the pin order and the outline to release 1.2's final layout with no change. Its other figures (20,698 cells added, 16,707 removed against release 1.2) only say that the grade is a new layout. The power figure rises with the clock, 287 x 833 / 714 = 335 mW, with the macros' 287 mW of it resting on the estimates of the specification. The IR drop counts each register-file macro at 2.1 mW and each microcode or constant macro at 1.4 mW.
 
-The own checks passed on the same layout (``make grade-own-checks``, 53 s), with the grade's ceiling of 70% on the starting utilization:
+The own checks passed on the same layout (``make grade-own-checks``, 59 s), with the grade's ceiling of 70% on the starting utilization, on the change stage's database and its extracted parasitics:
 
 ::
 
-    CHECK clock_insertion 321.1 380.0 PASS
-    CHECK clock_skew 45.2 60.0 PASS
-    CHECK clock_slew 81.5 100.0 PASS
-    CHECK clock_pin_slew_typical 59.5 60.0 PASS
+    CHECK clock_insertion 314.5 380.0 PASS
+    CHECK clock_skew 43.0 60.0 PASS
+    CHECK clock_slew 81.8 100.0 PASS
+    CHECK clock_pin_slew_typical 57.7 60.0 PASS
     CHECK hold_buffers 3.34 7.00 PASS
     CHECK slvt_cells 14.72 25.00 PASS
     CHECK utilization 66.11 70.00 PASS
     CHECK clock_arrival_pins 58 58 PASS
-    CHECK clock_arrival_hold 17.6 0.0 PASS
+    CHECK clock_arrival_hold 13.2 0.0 PASS
     CHECK scan_chains 0 0 PASS
     CHECK scan_memory_enables 0 0 PASS
     CHECK xprop_rtl 0 0 PASS
     CHECK xprop_netlist 0 0 PASS
     OWN CHECKS 0 of 5 failed on build/pnr/5_final.odb
 
-The clock-pin slew at typical is the figure with least room: 59.5 ps against 60 ps in the own check, which reads every corner's pins (57.6 ps at the register clock pins in sign-off). It is 6 ps above release 1.2's 53.4 ps. The grade's tree has 920 clock cells against 784 with the same slew target; the cause of the rise was not traced. The model check of the timing models against the routed block passed with a worst difference of 0.58 ps (``out_data[37]``, SS setup), and the strap currents from sign-off's IR tables come to 475 mA a net, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap.
+A first run of the same target named no parasitics, so the checks timed the tree on estimated wires and read 321.1 ps of insertion, 45.2 ps of skew, 59.5 ps of clock-pin slew at typical and 17.6 ps of hold at the macros. Release 1.2's own checks take the extracted parasitics, and commit 128f650 gives them to the grade's too.
+
+The clock-pin slew at typical is the figure with least room: 57.7 ps against 60 ps, and 57.6 ps in sign-off. It is 4 ps above release 1.2's 53.4 ps. The grade's tree has 920 clock cells against 784 with the same slew target; the cause of the rise was not traced. The model check of the timing models against the routed block passed with a worst difference of 0.58 ps (``out_data[37]``, SS setup), and the strap currents from sign-off's IR tables come to 475 mA a net, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap.
 
 Not run on this layout: the release run, which runs on the clean checkout's layout (full-7).
