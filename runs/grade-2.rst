@@ -1,5 +1,5 @@
 grade-2: the grade's first routed layout, with the released flow at 714 ps
-========================================================================
+==========================================================================
 
 The placed design of grade-1 went on through the released stages unchanged: the tree with its macro branch, repair after the tree, global routing with repair on the routes, detailed routing, extraction by the open extractor, the change stage with its 8 ps hold margin, the GDS and the hand-off views (``make grade-finish``, ``make grade-views``, 8 threads, 11 minutes from synthesis to GDS). Figures are the flow's, at SS and FF, in ps.
 

@@ -321,3 +321,57 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 216, from release 1.1
      - 0 beyond stock
      - 23,023
+   * - bench-sim-1
+     - f79f0fc (sources of ee9a631)
+     - ``make bench-sim`` on release 1.2's patched RTL: all eight runs pass in the four-state simulator, 38.81 cycles a product
+     -
+     -
+     -
+     -
+     -
+     -
+   * - checks-1
+     - 3d183f6
+     - the cell and floorplan checks fail once at a 60% ceiling and pass at 70% and with the released rule; the release checksums fail once on a changed byte and pass on full-6's files
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-1
+     - 037742b
+     - 1.4 GHz grade: release 1.2's RTL synthesized at 714 ps and placed in its floorplan by the released flow
+     - +9.3 (placed)
+     - 0
+     -
+     -
+     -
+     - 33,425 with macros
+   * - grade-2
+     - 720415d
+     - 1.4 GHz grade: tree, routing, change stage, GDS and views; route check and equivalence passed
+     - +10.5 (one corner), +18.0 routed
+     - 0
+     - +8.3 at FF
+     - 165 (231 at the first global route)
+     - 0 router violations
+     - 23,171
+   * - grade-function-1
+     - 720415d
+     - 1.4 GHz grade at 714 ps: full-message 272,816 cycles (194.8 us), bench and bench-sim 8 of 8, unit benches passed, 38.81 cycles a product
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-3
+     - 720415d
+     - signoff run signoff/h2c1400.toml --record on grade-2's layout: SIGNOFF PASS, 30 checks; own checks, model check passed
+     - +11.1
+     - 0
+     - +8.3 at FF
+     - 165
+     - 0 beyond stock
+     - 23,240

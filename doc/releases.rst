@@ -1,0 +1,204 @@
+Releases
+========
+
+This note keeps the history of releases 1.0 to 1.2 at 833 ps, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
+
+Targets and results of releases 1.1 and 1.2
+-------------------------------------------
+
+Figures are those of the sign-off of the release 1.2 layout, built from a clean checkout (run full-6), beside those of release 1.1 (run full-5), unless the row names another run. The release runs (release-3 and release-2) judged the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.2
+     - release 1.1
+     - run
+   * - setup at SS, 5% OCV, 25 ps uncertainty, both modes
+     - 833 ps, no violation
+     - +26.9 ps (TT +157.0, FF +203.5)
+     - +26.9 ps (TT +157.2, FF +204.9)
+     - full-6, full-5
+   * - hold at SS, TT and FF, 8 ps uncertainty, both modes
+     - no violation
+     - +8.4 ps at FF, +28.7 ps at SS, +16.9 ps at TT
+     - +10.7 ps at FF, +29.1 ps at SS, +19.1 ps at TT
+     - full-6, full-5
+   * - die area
+     - at most 50,357 um2
+     - 50,356 um2, the same outline (frozen check)
+     - 50,356 um2 (264.55 x 190.35 um, frozen outline)
+     - full-6, full-5
+   * - starting utilization, flops as scan flops
+     - 66%
+     - 66.10% (from the patched RTL's synthesis)
+     - 66.06%
+     - own cell check, full-6 and full-5
+   * - clock insertion, every flop and macro clock pin
+     - at most 380 ps
+     - 314.4 ps worst pin
+     - 314.4 ps worst pin
+     - own clock check, full-6 and full-5
+   * - skew among flops
+     - at most 60 ps
+     - 38.4 ps
+     - 38.4 ps
+     - own clock check, full-6 and full-5
+   * - clock-pin slew at typical
+     - at most 60 ps
+     - 53.4 ps
+     - 53.4 ps
+     - own clock check, full-6 and full-5
+   * - clock-path slew at every corner (SDC limit)
+     - 100 ps
+     - 74.1 ps at SS
+     - 74.1 ps at SS
+     - own clock check, full-6 and full-5
+   * - hold buffers
+     - under 7% of cell area
+     - 3.13%
+     - 3.13%
+     - own cell check, full-6 and full-5
+   * - SLVT cells
+     - at most 25%
+     - 3.2%
+     - 3.1%
+     - own cell check, full-6 and full-5
+   * - static IR drop a rail
+     - at most 2%
+     - 0.55% (3.8 mV)
+     - 0.55% (3.8 mV)
+     - full-6, full-5
+   * - DRC beyond a stock block's rules, router violations
+     - none
+     - 0, 0 (108 windows)
+     - 0, 0 (108 windows; two more draws of 108 in drc-3 and drc-4, also 0)
+     - full-6; full-5, drc-3, drc-4
+   * - throughput at two lanes
+     - 39.0 cycles a product
+     - 38.81
+     - 38.81
+     - bench run ``test=workload``, full-6 and full-5
+   * - message interval at two lanes
+     - about 270,000 cycles
+     - 272,816, and 482 cycles to the first whole message after a core reset in mid-message, against 259,961 (full-message-3)
+     - 272,816 (START_SPACING 260,000)
+     - ``make full-message``, full-message-3 and full-message-2
+   * - lines and branches covered
+     - 90%
+     - 100%, 99.4%
+     - 100%, 99.4%
+     - full-6, full-5
+   * - mutants caught, all and control
+     - 85%, 70%
+     - 100%, 90%
+     - 100%, 90%
+     - full-6, full-5
+   * - global-route overflow after the repair on its routes
+     - none before detailed routing
+     - 216 tracks, from release 1.1; the ECO routes 283 nets and ran no global route of the whole layout
+     - 216 tracks, within the held-back share; 0 router violations
+     - eco-1; full-5, congestion-2
+   * - every bus in ascending bit order along its edge
+     - 
+     - 7 buses, unchanged (frozen pin order)
+     - 7 buses
+     - frozen check, full-6; floorplan check, full-5
+   * - timing models against the routed block, port paths
+     - within 2 ps
+     - 0.46 ps (``make eco-view-check``)
+     - 0.46 ps
+     - eco-3; ``make view_check``, full-5
+
+Other figures of full-6: 102,587 cells in the synthesis of the patched RTL (the equivalence reference), 124,484 placed cells, 23,023 um2 of cell area, 287.1 mW on the workload at TT (estimates, as below), and 1.39 m of signal wire. The ECO added 146 cells (21 flops, 120 gates, 5 hold buffers), removed 32, resized and moved none, and routed 283 nets again.
+
+Other figures of full-5: 102,488 synthesized cells, 124,370 placed cells with taps, buffers and the clock tree, 23,006 um2 of cell area, 287.1 mW on the workload at TT (the SRAM figures are estimates, since the macros have no power model and one typical timing view), and 1.38 m of signal wire on M2 to M7.
+
+Release 1.2
+-----------
+
+.. image:: layout-1.2.png
+   :width: 400
+
+The picture is the routed layout of release 1.2, built from a clean checkout (run full-6).
+
+Release 1.2 is the ECO layout built from commit ee9a631; later commits add only records and documents. What changed:
+
+- The rule. The interface note's start spacing now counts only the beat 0 of a kept message, and a core reset sets the count to its maximum, so after a dropped message the next whole message starts S cycles after the last kept beat 0, or at once, and after a core reset in mid-message it is not held (interface note, Start spacing). The change had its own review in two rounds, 17 rows in ``doc/design_review.rst``.
+- The RTL and tests, as patches in ``eco/``: ``loader_rtl.patch`` adds the kept count and the flop that notes a kept message, ``tests.patch`` the new bench cases (``test=drops``, 37 cases of ``unit-loader-spacing``) and the benches' models of the new rule. ``make`` applies them to a copy in ``build/eco/src``. The sources of release 1.1 are unchanged, and ``make signoff`` still rebuilds and judges its layout.
+- The layout, by a scripted ECO stage on release 1.1's signed-off database (``eco/spacing.tcl``, then ``eco/repair.tcl``): the patch logic, synthesized alone, goes into free sites about the loader's counters with every other cell held in place, the new flops join the nearest leaves of the tree that clock the loader and four scan chains, the old compare's cells are removed, hold is mended at the three pins that missed it, and only the touched nets are routed again (runs eco-1 and eco-2).
+- Sign-off, by the variant ``signoff/h2c-eco.toml`` of the same locked limits, with a frozen table against release 1.1's layout (pins, pin order, outline, placement and clock tree, with the 21 new flops and the 32 removed cells excepted) and its own goal of hold at FF of at least +5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - run
+   * - ``make test``, on the sources of release 1.1
+     - passed
+     - full-6
+   * - ``make eco-signoff`` (release 1.1's layout, the ECO stage, the hand-off views, sign-off, own checks, route check, equivalence)
+     - SIGNOFF PASS, 31 checks with the record; route check and both equivalence proofs passed; own checks failed one of five on the missing note folder, then 0 of 5 after 27e94a3 in the same clone
+     - full-6
+   * - ``signoff run signoff/h2c-eco.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - release-3
+   * - ``.ci/run`` on a fresh clone with an empty HOME
+     - passed in 53 minutes beside full-6's sign-off, at 4 threads; its routed DEF equals full-6's
+     - ci-4
+   * - frozen table
+     - pins, pin order, outline, placement and clock tree held, but for the excepted cells: 146 cells added, 32 removed, 0 resized, 0 moved, 283 nets routed again
+     - full-6
+   * - slack before and after the ECO
+     - setup at SS +26.9 to +26.9 ps, hold at FF +10.7 to +8.4 ps
+     - full-5, full-6
+   * - the patched RTL's unit benches and bench, mutants and coverage
+     - passed; 100% and 90% of mutants, 100% of lines and 99.4% of branches
+     - full-message-3, full-6
+   * - ``make eco-full-message-reset``: one core reset among 32 messages
+     - first whole message after it 482 cycles after run, against 259,961 on release 1.1's RTL, which fails the check
+     - full-message-3
+   * - timing models against the ECO layout (``make eco-view-check``)
+     - 0.46 ps worst difference
+     - eco-3
+
+The hand-off views of release 1.2 are those of the ECO layout: ``make eco-views`` writes them into ``build/eco/handoff/``, and the abstract and timing models are committed in ``eco/views/``. The generated tables in ``doc/`` follow the ECO layout. The integration notes say what changed for the chip: nothing at the pins, the models by at most 0.5 ps, and four scan chains longer by 5 or 6 flops.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout built from commit df473e3, whose RTL, constraints and flow are those of 027ed38; later commits add only records, documents and the script that sums the strap currents for the integration notes. It differs from release 1.0 only in placement: the add/subtract units' placement regions are gone and global placement aims at a density of 0.62, which took global-route overflow from 2,988 to 216 tracks, setup at SS from +20.5 to +26.9 ps and hold at FF from +5.9 to +10.7 ps (runs congestion-2 and full-5). From a clean checkout with an empty ``build/`` it was built and judged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - run
+   * - ``make test``
+     - passed
+     - full-5
+   * - ``make signoff`` (every stage to GDS, the hand-off views, sign-off, own checks)
+     - SIGNOFF PASS, 30 checks; own checks 0 of 5 failed (the first run failed only the record, whose figures rec-3 then renewed)
+     - full-5
+   * - ``make views``, inside ``make signoff``
+     - every view written; the committed abstract and timing models equal the rebuild (``rebuilt`` passed)
+     - full-5
+   * - ``signoff run signoff/h2c.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - release-2
+   * - DRC deck on other draws of windows
+     - no marker beyond the stock rules in either draw
+     - drc-3, drc-4
+   * - timing models against the routed block (``make view_check``)
+     - 0.46 ps worst difference, within 2 ps
+     - full-5
+
+Closed in this release: global-route overflow at its cause (216 tracks left, within the band), on top of what release 1.0 closed: hold at FF with a real margin (+10.7 ps at sign-off now, from a change-stage margin derived from the flow's agreement with sign-off, run extract-1), every bus in ascending bit order along its edge, the message interval (272,816 cycles with the windowed microprogram and START_SPACING at 260,000, full-message-2), the die-area goal, and the hand-off views with their model check. What stays open is listed below.
+
+Release 1.0 was the layout of commit 010e908, with the add/subtract regions: ``make signoff`` from a clean checkout (full-4) and the release run (release-1) both ended in SIGNOFF PASS, with setup +20.5 ps at SS and hold +5.9 ps at FF. Its records stay in ``runs/``.
+
+The hand-off views are written by ``make views`` into ``build/handoff/`` from the final layout: the GDS as signed off, the LEF abstract, a pin table, timing models at SS, TT and FF (each written with only its corner loaded, from constraints without driving cells), the scan-inserted netlist without fill, decap and tap cells, a scan description of the 16 chains, one SPEF, the SDC of each mode, the port clock latencies and the macro clock-arrival table. The abstract and the three timing models are committed in ``views/`` and held to a rebuild by sign-off. ``doc/integration.rst`` names every file and gives what the chip needs for its clock tree, power grid and start-up. To rebuild them: ``make signoff`` (or ``make finish views``) from a clean checkout, then ``make view_check``.
