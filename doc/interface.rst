@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 833 ps
+     - core clock, 833 ps (714 ps in the 1.4 GHz grade)
    * - ``rst_n``
      - in
      - 1

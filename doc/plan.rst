@@ -1,7 +1,7 @@
 Chamaeleon-H2C design plan
 ==========================
 
-Chamaeleon-H2C is one hash-to-curve engine of the signature accelerator. It maps the four 512-bit strings of a message to a point of the BLS12-381 G2 subgroup, as RFC 9380 specifies for the suite ``BLS12381G2_XMD:SHA-256_SSWU_RO_``, and sends the affine point to the pairing units. It is one flat ASAP7 block at 833 ps with 34 SRAM macros. The ports and registers are in the interface note. This note is the specification of what lies behind them.
+Chamaeleon-H2C is one hash-to-curve engine of the signature accelerator. It maps the four 512-bit strings of a message to a point of the BLS12-381 G2 subgroup, as RFC 9380 specifies for the suite ``BLS12381G2_XMD:SHA-256_SSWU_RO_``, and sends the affine point to the pairing units. It is one flat ASAP7 block at 833 ps with 34 SRAM macros, and in its 1.4 GHz grade at 714 ps (last section). The ports and registers are in the interface note. This note is the specification of what lies behind them.
 
 Data flow
 ---------
@@ -398,3 +398,8 @@ Power
 ~~~~~
 
 For static IR drop each register-file macro is counted at 2.1 mW and each microcode or constant macro at 1.4 mW, the 833 ps estimates scaled with the clock. These remain estimates, since the SRAMs have no power model.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs release 1.2's testbench unchanged, with its eight runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on release 1.2's. No unit's pipeline changed, so the unit benches run as released, in the grade's copy.
