@@ -50,6 +50,24 @@ The other checks (lock, rebuilt, size, placement, structure, design, grid, bench
    * - cell area
      - 23,023 um2
      - 23,240 um2
+   * - cells of the final layout, without taps and fill (flow's count)
+     - 122,908
+     - 126,899
+   * - SLVT cells (own check)
+     - 3.16%
+     - 14.72%
+   * - hold buffers, share of cell area (own check)
+     - 3.13%
+     - 3.34%
+   * - clock insertion, worst pin at SS (own check)
+     - 314.4 ps
+     - 314.5 ps
+   * - skew among flops (own check)
+     - 38.4 ps
+     - 43.0 ps
+   * - global-route overflow after the repair on its routes
+     - 216 tracks (release 1.1; the ECO ran no global route)
+     - 165 tracks (grade-2)
    * - power on the workload at TT (estimate)
      - 287.1 mW
      - 332.6 mW
