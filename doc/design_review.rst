@@ -338,3 +338,55 @@ The grade was reviewed against the requirements, the plan's grade section and th
      - The requirements say the digit loop cannot take added stages, and the plan said its stages are never added to, while the grade may add a multiplier stage.
      - The bound is eight cycles, and the loop may go from five to six only after restructuring inside the stages has been tried. In the event no stage was added, and the loop stays at five of eight cycles.
      - Placed and routed timing by unit (runs grade-1 and grade-2); the lane's unit bench, unchanged
+
+The reviewer then read the built grade, its copy, its checks and CI, and showed eight more cases. Rows 31 and 32 were already fixed in commit 128f650 when the review ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 25
+     - serious
+     - With release 1.1's flow moved out of CI, a landing that adds a file to ``rtl/`` or changes the synthesis script passes CI, since the grade's copy takes the same change, while release 1.1's netlist moves and release 1.2's frozen table breaks. Only ``make signoff`` would see it.
+     - CI synthesizes releases 1.1 and 1.2 and holds both netlists to their release sums (``make release_netlists``), and runs early sign-off of ``h2c`` and ``h2c-eco`` on them.
+     - ``make release_netlists``, seen to fail on a changed reset value in ``rtl/reg_port_registers.v`` and pass without it; the two early runs in CI
+   * - 26
+     - minor
+     - Taking a file out of ``grade/`` left it in the grade's copy, since the copy was put together only when a source was newer, and the copy's synthesis reads every ``rtl/*.v``.
+     - The copy is put together on every call and copied over by content with deletion, so unchanged files keep their dates.
+     - A file added to ``grade/rtl`` and taken out again leaves the copy, with the layout still up to date
+   * - 27
+     - minor
+     - Without ``CHECK_SPEF`` the own checks extract a routed database themselves, with no via resistance and no corner, and read insertion 6.6 ps, skew 2.2 ps and clock-pin slew 1.8 ps worse but macro hold 4.4 ps better than on the flow's extraction.
+     - ``CHECK_SPEF`` defaults to the stage's own extraction beside its database, and the grade's checks name it.
+     - ``make clock_check`` on the grade's final layout with no ``CHECK_SPEF``: 314.5 ps, as with it (grade-3)
+   * - 28
+     - minor
+     - The plan derived macro hold from the 60 ps lead at SS, but hold binds at FF, where the lead is 34 to 54 ps in the grade, so 24 ps must come from the launching flop and the wire.
+     - The plan derives macro hold at FF from the clock-arrival table and names the LVT launching flops it relies on.
+     - ``clock_arrival_hold`` at FF in the own checks (13.2 ps)
+   * - 29
+     - minor
+     - The plan said the released flow is unchanged, while the own checks gained a per-level limit.
+     - The plan says the checks take ``UTILIZATION_MAX``, whose empty default keeps the released rule.
+     - Run checks-1 (same output with the variable empty), the release sums
+   * - 30
+     - minor
+     - The sign-off configurations call the 400 ps scan-port delay in func a fifth of the period, which it is at neither grade.
+     - The comment gives 400 ps and its share at each period.
+     - Text only
+   * - 31
+     - serious
+     - ``grade-equiv`` named ``6_final.odb``, which the flow never writes, so ``make grade-signoff`` stopped with no rule for it and ``make signoff`` ended before release 1.1's sign-off.
+     - It names the change stage's ``5_final.odb``.
+     - ``make grade-signoff`` in ``make signoff`` (full-7)
+   * - 32
+     - minor
+     - ``grade-own-checks`` named no parasitics, so its figures came from the checks' own extraction (row 27).
+     - It names ``5_final.spef``.
+     - The own-check lines of grade-3

@@ -190,7 +190,7 @@ Clock tree
 
 ``clk`` enters at the south centre. The tree is built to a clock slew of about 85 ps at SS, which keeps the clock pins under 60 ps at typical. Clock gates (``clock_gate``, test enable from ``scan_en``) gate every slot register, digit register, staging and result register, and each unit's pipeline while idle. The wrapper opens the gate during reset so that a synchronous reset reaches the registers behind it.
 
-The 58 macro clock pins (48 on the register file, 10 on the other memories) are scheduled deliberately. Each is taken off the tree early, so that it arrives about 60 ps before the flops that launch its address and write data. The macros need 50 ps of input hold at every corner. With the offset, the hold check reads clock-to-output plus wire against 50 + 8 - 60 = -2 ps, so no hold buffers are needed on the 146 inputs of each register-file macro. The read path gains the same 60 ps: 218 ps clock-to-output plus about 90 ps of wire and multiplexer into the capture register, against 808 ps. The cost falls on setup into the macros, which is short because the launching registers sit in the channel.
+The 58 macro clock pins (48 on the register file, 10 on the other memories) are scheduled deliberately. Each is taken off the tree early, so that it arrives about 60 ps before the flops that launch its address and write data. The macros need 50 ps of input hold at every corner. With the offset, the hold check at SS reads clock-to-output plus wire against 50 + 8 - 60 = -2 ps. At FF the whole tree is faster and the offset shrinks with it (45 to 60 ps in release 1.2's clock-arrival table), so there the LVT launching flop's clock-to-output and the wire must cover the rest, which they do with no hold buffers on the 146 inputs of each register-file macro. The read path gains the same 60 ps: 218 ps clock-to-output plus about 90 ps of wire and multiplexer into the capture register, against 808 ps. The cost falls on setup into the macros, which is short because the launching registers sit in the channel.
 
 Targets at every corner: insertion delay at most 380 ps at every flop and macro clock pin, and skew among flops of one clock at most 60 ps. Port budgets count from the mean clock arrival at the registers, and the port registers sit on leaves near that mean.
 
@@ -290,7 +290,7 @@ Two mutants drawn by sign-off change no output and survive every test. In the lo
 The 1.4 GHz grade
 -----------------
 
-The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released sources, constraints and flow are not changed, so releases 1.1 and 1.2 rebuild as they were.
+The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released RTL, constraints and flow stages and settings are not changed, so releases 1.1 and 1.2 rebuild as they were. The own cell and floorplan checks take a level's utilization limit (``UTILIZATION_MAX``), whose empty default keeps the released rule of 66% within 0.5 points.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -369,7 +369,7 @@ The scan ports keep 400 ps in the functional mode, where ``scan_en`` is held low
 Memory paths and the macro lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macros have one typical view, so their delays take a 10% derate. A read gives data 218 ps after the macro clock, 240 ps with the derate. The macro clock arrives about 60 ps ahead of the flops in the channel, so the wire and multiplexer from a macro to its capture register have 714 - 25 - 22 - 240 + 60 = 487 ps, less about 10 ps of clock OCV. The write and address paths into a macro lose the same 60 ps: 714 - 60 - 25 - 55 (setup 50 ps with the derate) - 75 = about 500 ps for a wire of a few microns from the channel. Hold into a macro needs 50 ps plus 8 ps of uncertainty, which the lead covers by itself (50 + 8 - 60 = -2 ps before any clock to output).
+The macros have one typical view, so their delays take a 10% derate. A read gives data 218 ps after the macro clock, 240 ps with the derate. The macro clock arrives about 60 ps ahead of the flops in the channel, so the wire and multiplexer from a macro to its capture register have 714 - 25 - 22 - 240 + 60 = 487 ps, less about 10 ps of clock OCV. The write and address paths into a macro lose the same 60 ps: 714 - 60 - 25 - 55 (setup 50 ps with the derate) - 75 = about 500 ps for a wire of a few microns from the channel. Hold into a macro needs 50 ps plus 8 ps of uncertainty. Hold binds at FF, where the tree is faster and the lead shrinks with it: the grade's clock-arrival table gives 34 to 54 ps at FF, so up to 50 + 8 - 34 = 24 ps must come from the launching flop's clock to output and the wire. The launching flops in the channel are LVT scan flops (no SLVT flop is allowed), whose clock to output at FF covers that, and the least hold slack at a macro is 13.2 ps.
 
 The lead is a property of the tree, not of the period, so we read it again from the clock-arrival table of the grade's layout rather than scaling it. That table gives the macro pins 61 to 81 ps ahead of their flops at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at FF on the write clocks of copy A. The read paths keep several hundred picoseconds at 714 ps, so nothing is gained by a larger lead, and a smaller one would eat the hold slack at FF. The lead therefore stays at 60 ps.
 

@@ -23,6 +23,9 @@ GRADE_STAGE := $(GRADE_DIR)/next
 
 grade-src: $(GRADE_SRC)/.patched
 
+# Put together on every call, so that a file taken out of the sources also leaves the copy; the copy by content
+# keeps that cheap and leaves unchanged files as they were
+.PHONY: $(GRADE_SRC)/.patched
 $(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending runs/signoff.csv grade/grade.mk
 	rm -rf $(GRADE_STAGE)
 	mkdir -p $(GRADE_STAGE)/doc $(GRADE_STAGE)/signoff $(GRADE_STAGE)/runs $(GRADE_DIR)/build

@@ -117,7 +117,7 @@ The own checks passed on the same layout (``make grade-own-checks``, 59 s), with
     CHECK xprop_netlist 0 0 PASS
     OWN CHECKS 0 of 5 failed on build/pnr/5_final.odb
 
-A first run of the same target named no parasitics, so the checks timed the tree on estimated wires and read 321.1 ps of insertion, 45.2 ps of skew, 59.5 ps of clock-pin slew at typical and 17.6 ps of hold at the macros. Release 1.2's own checks take the extracted parasitics, and commit 128f650 gives them to the grade's too.
+A first run of the same target named no parasitics, so the checks extracted the routed nets themselves, with no via resistance and no process corner, unlike the flow's extraction, and read 321.1 ps of insertion, 45.2 ps of skew, 59.5 ps of clock-pin slew at typical and 17.6 ps of hold at the macros. Release 1.2's own checks take the extracted parasitics, and commit 128f650 gives them to the grade's too. Since then the own checks take a stage's own extraction by default wherever one lies beside its database.
 
 The clock-pin slew at typical is the figure with least room: 57.7 ps against 60 ps, and 57.6 ps in sign-off. It is 4 ps above release 1.2's 53.4 ps. The grade's tree has 920 clock cells against 784 with the same slew target; the cause of the rise was not traced. The model check of the timing models against the routed block passed with a worst difference of 0.58 ps (``out_data[37]``, SS setup), and the strap currents from sign-off's IR tables come to 475 mA a net, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap.
 

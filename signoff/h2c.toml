@@ -15,7 +15,8 @@ sdc = ["constraints/h2c_func.sdc"]
 name = "shift"
 sdc = ["constraints/h2c_shift.sdc"]
 
-# Scan ports carry no budget in the specification: a fifth of the period in func, and a fifth of the tester period in shift
+# Scan ports carry no budget in the specification. In func, where scan_en is held low and no shift path is live, they
+# get 400 ps, about half the core period at 833 ps and 56% of it at 714 ps; in shift, a fifth of the tester period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]

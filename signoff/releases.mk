@@ -3,13 +3,20 @@
 # release. RELEASE_BUILD may name another folder laid out as build/, which is then checked as it stands.
 RELEASE_SUMS := signoff/releases.sha256
 RELEASE_BUILD ?= build
+# RELEASE_MATCH keeps only the listed paths that contain it
+RELEASE_MATCH ?=
 
 .PHONY: release_checksums
 signoff: release_checksums
 
-ifeq ($(RELEASE_BUILD),build)
+ifeq ($(RELEASE_BUILD)$(RELEASE_MATCH),build)
 release_checksums: $(SYNTH_DIR)/h2c_engine.v $(PNR_DIR)/6_final.gds $(ECO_SRC)/build/synth/h2c_engine.v eco-finish
 endif
+
+# The two synthesized netlists alone, which CI rebuilds in about a minute each
+.PHONY: release_netlists
+release_netlists: $(SYNTH_DIR)/h2c_engine.v $(ECO_SRC)/build/synth/h2c_engine.v
+	@$(MAKE) --no-print-directory release_checksums RELEASE_MATCH=synth/h2c_engine.v
 
 # The GDS writer stamps the library and every cell with the time of writing, so a GDS is summed with those
 # stamps zeroed
@@ -35,7 +42,7 @@ endef
 
 release_checksums: private export RELEASE_GDS_SUM = $(release_gds_sum)
 release_checksums:
-	@grep -v -e '^#' -e '^$$' $(RELEASE_SUMS) | { \
+	@grep -v -e '^#' -e '^$$' $(RELEASE_SUMS) | grep -F -e '$(RELEASE_MATCH)' | { \
 	  failed=0; count=0; \
 	  while read -r sum path; do \
 	    count=$$((count + 1)); \

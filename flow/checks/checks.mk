@@ -1,10 +1,11 @@
 # OWN CHECKS
 # Targets that sign-off does not measure, on one layout database and the netlist written from it.
-# CHECK_DB names the database, for example CHECK_DB=build/pnr/3_cts.odb before the layout is final.
+# CHECK_DB names the database, for example CHECK_DB=build/pnr/3_cts.odb before the layout is final. CHECK_SPEF
+# defaults to the stage's own extraction beside it, where there is one.
 # The database is never a prerequisite: a check must not start the layout flow, so a missing one fails.
 CHECK_DIR ?= build/checks
 CHECK_DB ?= $(PNR_DIR)/5_final.odb
-CHECK_SPEF ?=
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
 CHECK_THREADS ?= 4
 CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
 CHECK_NETLIST ?= $(CHECK_DIR)/$(CHECK_STAGE).v
