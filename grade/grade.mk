@@ -11,14 +11,15 @@ GRADE_PNR_DIR := $(GRADE_BUILD)/pnr
 GRADE_HANDOFF_DIR := $(GRADE_BUILD)/handoff
 GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
 
-.PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-synth grade-place grade-route grade-finish grade-views \
-        grade-signoff grade-own-checks grade-equiv grade-route-check grade-full-message
+.PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-full-message grade-synth grade-place grade-route \
+        grade-finish grade-views grade-views-commit grade-view-check grade-signoff grade-own-checks grade-equiv \
+        grade-route-check grade-floorplan-check grade-early
 
 # PATCHED SOURCES
 # The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
-# run table go along for the route check and the strap currents of the views. The tree is put
-# together aside and copied over the last one by content, so that a file keeps its date unless it changed and the
-# copy's flow redoes only the stages whose inputs changed. The copy's build folder lies beside it.
+# run table go along for the route check and the strap currents of the views. The tree is put together aside and
+# copied over the last one by content, so that a file keeps its date unless it changed and the copy's flow redoes
+# only the stages whose inputs changed. The copy's build folder lies beside it.
 GRADE_STAGE := $(GRADE_DIR)/next
 
 grade-src: $(GRADE_SRC)/.patched
