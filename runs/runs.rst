@@ -375,3 +375,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 165
      - 0 beyond stock
      - 23,240
+   * - full-7
+     - 8e42c17, then 128f650
+     - clean checkout: make test passed; make signoff stopped in the sign-off of h2c-eco when the disk filled (mutants check, OSError 28); decides nothing about the layouts
+     -
+     -
+     -
+     -
+     -
+     -
