@@ -384,10 +384,10 @@ Where the time came from
 We took the steps in the specification's order and judged each on placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty in.
 
 1. Release 1.2's RTL synthesized at 714 ps and placed in release 1.2's floorplan (run grade-1). Synthesis reads the period from the constraints and builds its adders and products for it. The placement stage's repair sizes cells and swaps them to SLVT where a path needs it, as it does at 833 ps. Placed setup at SS is +9.3 ps, with 14.5% SLVT cells against 7.1% at 833 ps.
-2. Threshold voltage and sizing. The flow's repair after the tree, on the global routes and in the change stage does this at every stage, with SLVT up to the limit of a quarter of the cells. After the tree the add/subtract sum misses by 60 ps, on a skew of 46 ps between its launching and capturing leaves. The repair on the global routes and detailed routing bring the routed layout to +18.0 ps at SS with 15.2% SLVT, and the change stage leaves +10.5 ps in a session with one corner loaded (run grade-2).
+2. Threshold voltage and sizing. The flow's repair after the tree, on the global routes and in the change stage does this at every stage, swapping cells to SLVT where a path needs it. It knows no share of SLVT, so the own cell check holds the layout to the limit of a quarter of the cells. After the tree the add/subtract sum misses by 60 ps, on a skew of 46 ps between its launching and capturing leaves. The repair on the global routes and detailed routing bring the routed layout to +18.0 ps at SS with 15.2% SLVT, and the change stage leaves +10.5 ps in a session with one corner loaded (run grade-2).
 3. Restructuring inside a stage and added stages were not needed, because no path report showed a stage that threshold voltage and sizing could not close. The RTL of the grade is release 1.2's, so the pipeline, the digit loop (five of eight cycles), the write-port order, the scoreboard, the flag busy bit and the credits are unchanged, and so is every cycle count at the ports, including the loader's 512 cycles a string with ``in_ready`` low.
 
-The cost of the grade is therefore in cells, not flops: the routed layout has 126,899 cells of 23,171 um2 against release 1.2's 122,908 of 22,954 um2 (run grade-2), mostly repair buffers, 750 more hold buffers and the resized cells of the sum and product paths, and SLVT on 14.9% of the cells against 3.2%.
+The cost of the grade is therefore in cells, not flops: the routed layout has 126,899 cells of 23,171 um2 against release 1.2's 122,908 of 22,954 um2 (run grade-2), among them 750 more hold buffers, and SLVT on 14.9% of the cells against 3.2%. The difference was not broken down further.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
