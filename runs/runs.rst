@@ -384,3 +384,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
      -
      -
+   * - ci-7
+     - 9fce92b
+     - .ci/run on a fresh clone with an empty HOME at 4 threads: passed in 35 minutes; release netlists equal their sums, three early sign-offs, grade route check, floorplan check and equivalence passed (ci-5 stopped, ci-6 failed on a full disk)
+     - +18.0 (flow, routed)
+     - 0
+     - +2.4 at FF before the change stage
+     - 165
+     - 0 router violations
+     -
