@@ -27,6 +27,6 @@ ci-7: CI of release 2.0 on a fresh clone with an empty HOME
     Verdict: EQUIVALENT (exit 0)   (routed netlist against synthesis)
     === done (21:57:15)
 
-The grade's flow reached detailed routing in 12 minutes and gave the same slack as the work tree's grade-2, so the layout repeats at a fixed thread count. The lock check is not applicable in a clone that has no copy of the locked files beside it, as in CI.
+The grade's flow reached detailed routing in 12 minutes at 4 threads and gave the same route-check figures as grade-2 at 8 threads (the DEFs were not compared). The lock check is not applicable in a clone that has no copy of the locked files beside it, as in CI.
 
 Two earlier dry runs of this CI did not finish. ci-5, of commit 8e42c17 (before CI held the released netlists to their sums), was stopped once its grade layout job had passed, to run the newer CI. ci-6, of commit 71c20ae, failed when the disk filled during the patched RTL's bench build (``No space left on device``), the same fault that stopped full-7.
