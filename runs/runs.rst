@@ -393,3 +393,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 165
      - 0 router violations
      -
+   * - full-8
+     - 9fce92b
+     - clean checkout: make test, release checksums 0 of 6 failed, the grade's layout equal to grade-2's, own checks, route check, equivalence and model check passed; the release run in place of the grade's plain sign-off; release 1.1's sign-off not run
+     - +11.1
+     - 0
+     - +8.3 at FF
+     - 165
+     - 0 beyond stock
+     - 23,240
+   * - release-4
+     - 9fce92b
+     - signoff run signoff/h2c1400.toml --release on full-8's layout: SIGNOFF PASS, 30 checks, nothing open
+     - +11.1
+     - 0
+     - +8.3 at FF
+     - 165
+     - 0 beyond stock
+     - 23,240
