@@ -1,5 +1,5 @@
 ci-7: CI of release 2.0 on a fresh clone with an empty HOME
-==========================================================
+===========================================================
 
 ``.ci/run`` of commit 9fce92b on a fresh clone, with ``build/`` a link to an empty folder, an empty ``HOME`` and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` from the environment, at 4 threads, beside the clean-checkout run full-8. It passed in 2,125 s (35 minutes). CI itself runs at 8 threads, on a machine of its own.
 

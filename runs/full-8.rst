@@ -33,6 +33,9 @@ A fresh clone of commit 9fce92b, with ``build/`` a link to an empty folder, at 8
    * - ``signoff run signoff/h2c1400.toml --release``
      - 23:03
      - SIGNOFF PASS, 30 checks (release-4)
+   * - ``make eco-signoff``: release 1.2's views, ``signoff run signoff/h2c-eco.toml``, own checks, route check, equivalence
+     - 23:58
+     - SIGNOFF PASS, 30 checks; own checks 0 of 5 failed; route check 0 unlisted misses; both proofs EQUIVALENT
 
 ::
 
@@ -60,5 +63,14 @@ A fresh clone of commit 9fce92b, with ``build/`` a link to an empty folder, at 8
     CHECK utilization 66.11 70.00 PASS
     CHECK clock_arrival_hold 13.2 0.0 PASS
     OWN CHECKS 0 of 5 failed on build/pnr/5_final.odb
+
+Release 1.2's sign-off gave its figures of full-6 again (setup +26.9 ps at SS, hold +8.4 ps at FF, insertion 314.4 ps, skew 38.4 ps, utilization 66.10%):
+
+::
+
+    SIGNOFF PASS h2c-eco: 30 passed; not applicable: lock, antenna, levels, faults
+    ROUTE hold_fast 8.4 PASS
+    OWN CHECKS 0 of 5 failed on /var/cache/full-8/clone/build/eco/pnr/5_final.odb
+    ECO CHECKS 0 of 3 failed
 
 Since the grade's layout equals grade-2's byte for byte, every figure of grade-3 holds for it, and the release run repeated them (release-4). The own checks, route check and equivalence of ``make grade-signoff`` all ran here; its plain sign-off step was replaced by the release run, which applies every check of it and the release bars.

@@ -395,7 +395,7 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
    * - full-8
      - 9fce92b
-     - clean checkout: make test, release checksums 0 of 6 failed, the grade's layout equal to grade-2's, own checks, route check, equivalence and model check passed; the release run in place of the grade's plain sign-off; release 1.1's sign-off not run
+     - clean checkout: make test, release checksums 0 of 6 failed, the grade's layout equal to grade-2's, own checks, route check, equivalence and model check passed; the release run in place of the grade's plain sign-off; make eco-signoff: SIGNOFF PASS for h2c-eco with its checks; release 1.1's sign-off not run
      - +11.1
      - 0
      - +8.3 at FF
