@@ -9,8 +9,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+if {$spare_cells} { source $flow_dir/spares.tcl }
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
+if {$spare_cells} { set_dont_touch [get_cells spare_*_flop_*] }
 
 # The lockup latches exist from now on, so the constraints are read again to bound them
 read_sdc $func_sdc

@@ -94,6 +94,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set scan_chains 16
 set lockup_latch DLLx1_ASAP7_75t_L
+set spare_cells 0                ;# islands of spare cells after global placement (flow/spares.tcl)
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -129,3 +130,7 @@ set fill_cells {}
 foreach flavour {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$flavour }
 }
+
+# LEVEL SETTINGS
+# A level laid out from a copy of this flow keeps its own settings beside it, read last
+if {[file exists $flow_dir/level_settings.tcl]} { source $flow_dir/level_settings.tcl }

@@ -33,6 +33,8 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set slvt_count 0
+set spare_count 0
+set spare_area 0.0
 set hold_count 0
 set hold_area 0.0
 set hold_masters {}
@@ -52,6 +54,10 @@ foreach inst [$block getInsts] {
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL [$master getName]]} { incr slvt_count }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
@@ -63,7 +69,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # STARTING UTILIZATION
-# The outline stays as sized from the synthesized netlist, every flop counted as its scan twin
+# The outline stays as sized from the synthesized netlist, every flop counted as its scan twin, with the spare cells
 set netlist_path $synth_dir/$design.v
 if {![file exists $netlist_path]} { error "no synthesized netlist $netlist_path" }
 set netlist [open $netlist_path]
@@ -99,7 +105,7 @@ set slvt_share [expr {$cell_count > 0 ? 100.0 * $slvt_count / $cell_count : 100.
 result slvt_cells $slvt_share $slvt_share_limit [expr {$cell_count > 0 && $slvt_share <= $slvt_share_limit}] \
   "$slvt_count SLVT of $cell_count standard cells, taps and fillers left out"
 
-set starting [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
+set starting [expr {100.0 * ($netlist_area + $spare_area + $macro_area) / $core_area}]
 set final [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 if {$utilization_max eq ""} {
@@ -110,8 +116,8 @@ if {$utilization_max eq ""} {
   set utilization_fits [expr {$starting <= $utilization_max}]
 }
 result utilization $starting $utilization_limit [expr {$netlist_cells > 0 && $utilization_fits}] \
-  [format "%.2f %% from the %d synthesized cells as scan flops and the macros on a core of %.1f um2; %.2f %% now, with taps and every added cell but fillers and decaps" \
-    $starting $netlist_cells $core_area $final]
+  [format "%.2f %% from the %d synthesized cells as scan flops, %d spare cells of %.1f um2 and the macros on a core of %.1f um2; %.2f %% now, with taps and every added cell but fillers and decaps" \
+    $starting $netlist_cells $spare_count $spare_area $core_area $final]
 
 if {$misses} {
   puts "CELL CHECK FAILED: $misses item(s)"
