@@ -37,3 +37,4 @@ signoff-early: $(PNR_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff-early
 include $(wildcard signoff/releases.mk)
 include $(wildcard grade/grade.mk)
+include $(wildcard signoff/signoff.mk)

@@ -129,7 +129,4 @@ eco-signoff: eco-views $(ECO_SRC)/build/synth/h2c_engine.v
 	echo "ECO CHECKS $$failed of 3 failed"; \
 	test $$failed -eq 0
 	test "$$(cat build/signoff-eco.status)" -eq 0
-
-# make signoff judges both layouts: release 1.1's in the flow's recipe, and the ECO's before it
-signoff: eco-signoff
 endif

@@ -1,11 +1,11 @@
 # LAYOUT
-FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl $(wildcard flow/level_settings.tcl)
 
 STAGE_SCRIPTS := $(FLOW_SCRIPTS) flow/modes.tcl flow/report.tcl constraints/h2c_func.sdc constraints/h2c_shift.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_DIR ?= build/handoff
 
-.PHONY: floorplan place cts route eco finish views route_check signoff floorplan_check
+.PHONY: floorplan place cts route eco finish views route_check floorplan_check
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
@@ -23,7 +23,8 @@ $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/h2c_engine.v constraints/h2c_func.sdc $
 	mkdir -p $(PNR_DIR)
 	$(call pnr_run,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+                        flow/spare_areas.tcl
 	$(call pnr_run,flow/place.tcl,$(PNR_DIR)/2_place.log)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
 	  -log $(PNR_DIR)/2_place_image.log flow/image.tcl
@@ -123,9 +124,10 @@ view_check:
 	  status=$$?; cat $(VIEW_CHECK_DIR)/compare.log; exit $$status
 
 # SIGN-OFF
-# The whole layout is built as far as the GDS and the hand-off views, then judged by the sign-off command and by the
-# own checks
-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log views
+# Release 1.1's layout is built as far as the GDS and the hand-off views, then judged by the sign-off command and by
+# the own checks. make signoff runs it after the other levels.
+.PHONY: h2c-signoff
+h2c-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
 	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
 	test "$$(cat build/signoff-full.status)" -eq 0
@@ -136,6 +138,8 @@ ROUTE_CHECK_DB ?= $(PNR_DIR)/4_route.odb
 route_check: $(ROUTE_CHECK_DB) $(basename $(ROUTE_CHECK_DB)).spef flow/route_check.tcl signoff/pending
 	ROUTE_CHECK_DB=$(ROUTE_CHECK_DB) $(call pnr_run,flow/route_check.tcl,$(PNR_DIR)/route_check.log)
 
-FLOORPLAN_CHECK_LOG ?= $(PNR_DIR)/floorplan_check.log
-floorplan_check: $(PNR_DIR)/2_place.odb
-	$(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX) )$(call pnr_run,flow/checks/floorplan_check.tcl,$(FLOORPLAN_CHECK_LOG))
+# On the placed layout unless FLOORPLAN_STAGE names another, such as 5_final
+FLOORPLAN_STAGE ?= 2_place
+FLOORPLAN_CHECK_LOG ?= $(PNR_DIR)/floorplan_check_$(FLOORPLAN_STAGE).log
+floorplan_check: $(PNR_DIR)/$(FLOORPLAN_STAGE).odb
+	CHECK_STAGE=$(FLOORPLAN_STAGE) $(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX) )$(call pnr_run,flow/checks/floorplan_check.tcl,$(FLOORPLAN_CHECK_LOG))

@@ -13,13 +13,15 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-full-message grade-synth grade-place grade-route \
         grade-finish grade-views grade-views-commit grade-view-check grade-signoff grade-own-checks grade-equiv \
-        grade-route-check grade-floorplan-check grade-early
+        grade-route-check grade-floorplan-check grade-island-check grade-early
 
 # PATCHED SOURCES
 # The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
 # run table go along for the route check and the strap currents of the views. The tree is put together aside and
 # copied over the last one by content, so that a file keeps its date unless it changed and the copy's flow redoes
-# only the stages whose inputs changed. The copy's build folder lies beside it.
+# only the stages whose inputs changed. The copy's build folder lies beside it. Each call puts its tree together in a
+# folder of its own, so that two calls side by side do not share one. The copy's doc/ holds the tables that its
+# views write, and is left as it is.
 GRADE_STAGE := $(GRADE_DIR)/next
 
 grade-src: $(GRADE_SRC)/.patched
@@ -28,19 +30,19 @@ grade-src: $(GRADE_SRC)/.patched
 # keeps that cheap and leaves unchanged files as they were
 .PHONY: $(GRADE_SRC)/.patched
 $(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending runs/signoff.csv grade/grade.mk
-	rm -rf $(GRADE_STAGE)
-	mkdir -p $(GRADE_STAGE)/doc $(GRADE_STAGE)/signoff $(GRADE_STAGE)/runs $(GRADE_DIR)/build
-	cp -r $(ECO_SOURCES) $(GRADE_STAGE)/
-	cp signoff/pending $(GRADE_STAGE)/signoff/
-	cp runs/signoff.csv $(GRADE_STAGE)/runs/
-	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $(GRADE_STAGE) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	cd grade && for file in $(patsubst grade/%,%,$(GRADE_FILES)); do \
-	  mkdir -p ../$(GRADE_STAGE)/$$(dirname $$file) && cp $$file ../$(GRADE_STAGE)/$$file || exit 1; \
-	done
-	mkdir -p $(GRADE_SRC)
-	rsync -rc --delete --exclude /build --exclude /.patched $(GRADE_STAGE)/ $(GRADE_SRC)/
+	mkdir -p $(GRADE_DIR)/build $(GRADE_SRC)
+	stage=$$(mktemp -d $(GRADE_STAGE).XXXXXX) && \
+	mkdir -p $$stage/doc $$stage/signoff $$stage/runs && \
+	cp -r $(ECO_SOURCES) $$stage/ && \
+	cp signoff/pending $$stage/signoff/ && \
+	cp runs/signoff.csv $$stage/runs/ && \
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $$stage -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
+	for file in $(patsubst grade/%,%,$(GRADE_FILES)); do \
+	  mkdir -p $$stage/$$(dirname $$file) && cp grade/$$file $$stage/$$file || exit 1; \
+	done && \
+	rsync -rc --delete --exclude /build --exclude /.patched --exclude /doc $$stage/ $(GRADE_SRC)/ && \
+	rm -rf $$stage
 	ln -sfn ../build $(GRADE_SRC)/build
-	rm -rf $(GRADE_STAGE)
 	touch $@
 
 # TESTS ON THE GRADE'S RTL
@@ -113,6 +115,10 @@ grade-route-check: $(GRADE_SRC)/.patched
 grade-floorplan-check: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) floorplan_check UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX)
 
+# The same check on the final layout, where the spare islands must stand as placed
+grade-island-check: $(GRADE_SRC)/.patched
+	$(GRADE_MAKE) floorplan_check UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) FLOORPLAN_STAGE=5_final
+
 grade-equiv: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) equiv EQUIV_DB=$(EQUIV_STAGE)
 
@@ -128,11 +134,10 @@ grade-early: $(GRADE_SRC)/.patched
 grade-signoff: grade-views | $(ECO_PNR_DIR)/5_final.spef
 	signoff run $(GRADE_CONFIG) --out build/signoff-grade; echo $$? > build/signoff-grade.status
 	failed=0; \
-	for check in grade-own-checks grade-route-check grade-equiv; do \
+	for check in grade-own-checks grade-island-check grade-route-check grade-equiv; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "GRADE CHECKS $$failed of 3 failed"; \
+	echo "GRADE CHECKS $$failed of 4 failed"; \
 	test $$failed -eq 0
 	test "$$(cat build/signoff-grade.status)" -eq 0
 
-signoff: grade-signoff

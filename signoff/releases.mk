@@ -7,7 +7,6 @@ RELEASE_BUILD ?= build
 RELEASE_MATCH ?=
 
 .PHONY: release_checksums
-signoff: release_checksums
 
 ifeq ($(RELEASE_BUILD)$(RELEASE_MATCH),build)
 release_checksums: $(SYNTH_DIR)/h2c_engine.v $(PNR_DIR)/6_final.gds $(ECO_SRC)/build/synth/h2c_engine.v eco-finish

@@ -1,0 +1,18 @@
+# MAKE SIGNOFF
+# The three layouts are built side by side, to the GDS of each, and the levels are then judged one after another,
+# the grade first: a sign-off run takes most of the machine's memory, so two never run together, whatever -j is
+# given. Each level runs even when one before it failed, and the release checksums close the run.
+SIGNOFF_LEVELS := grade-signoff eco-signoff h2c-signoff release_checksums
+
+.PHONY: signoff signoff-layouts
+signoff-layouts: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log eco-finish \
+                 grade-finish $(ECO_SRC)/build/synth/h2c_engine.v
+
+signoff: signoff-layouts
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== $$level ($$(date +%T))"; \
+	  $(MAKE) --no-print-directory -j1 $$level || failed="$$failed $$level"; \
+	done; \
+	echo "=== make signoff ($$(date +%T)): $${failed:+failed:}$${failed:-every level passed}"; \
+	test -z "$$failed"
