@@ -290,7 +290,7 @@ Two mutants drawn by sign-off change no output and survive every test. In the lo
 The 1.4 GHz grade
 -----------------
 
-The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released RTL, constraints and flow stages and settings are not changed, so releases 1.1 and 1.2 rebuild as they were. The own cell and floorplan checks take a level's utilization limit (``UTILIZATION_MAX``), whose empty default keeps the released rule of 66% within 0.5 points.
+The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released RTL and constraints are not changed. The grade's own settings are in ``grade/flow/level_settings.tcl``, which the flow reads last where its copy holds it, so releases 1.1 and 1.2 rebuild as they were. The own cell and floorplan checks take a level's utilization limit (``UTILIZATION_MAX``), whose empty default keeps the released rule of 66% within 0.5 points.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -392,7 +392,7 @@ The cost of the grade is therefore in cells, not flops: the routed layout has 12
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The tree keeps its structure and settings: the trunk on M5 and M6, the macro branch with its lead, a clock slew of 75 ps at SS on estimated wires and a skew target of 50 ps. Insertion must stay at most 380 ps at every flop and macro clock pin, skew among flops at most 60 ps, and clock-pin slew at typical at most 60 ps. More SLVT and larger drivers shorten the short paths as well, so hold repair grows. The change stage keeps its margin of 8 ps, so that sign-off keeps at least 5 ps at FF, which is the grade's own goal, and hold buffers must stay under 7% of the cell area.
+The tree keeps its structure: the trunk on M5 and M6, the macro branch with its lead and a skew target of 50 ps. Release 2.0 kept release 1.2's clock slew aim of 75 ps at SS on estimated wires. Release 2.1 aims at 65 ps, for the reason given in its section below. Insertion must stay at most 380 ps at every flop and macro clock pin, skew among flops at most 60 ps, and clock-pin slew at typical at most 60 ps. More SLVT and larger drivers shorten the short paths as well, so hold repair grows. The change stage keeps its margin of 8 ps, so that sign-off keeps at least 5 ps at FF, which is the grade's own goal, and hold buffers must stay under 7% of the cell area.
 
 Power
 ~~~~~
@@ -403,3 +403,48 @@ Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs release 1.2's testbench unchanged, with its eight runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on release 1.2's. No unit's pipeline changed, so the unit benches run as released, in the grade's copy.
+
+The grade's tape-out database (release 2.1)
+-------------------------------------------
+
+The grade is the layout that the next chip takes, so a logic fix found after its masks must cost metal masks only. Release 2.1 lays the grade out again with spare cells placed among the logic and tied off. It keeps the grade's RTL, constraints, limits, outline and pins, and sign-off holds its outline, pins and pin order to release 1.2 as before. Its final layout is the base that a later metal-only change is held to. Releases 1.1 and 1.2 are built as released, since the flow reads the spare cells and the grade's other settings only from ``level_settings.tcl``, which only the grade's copy of the flow holds.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix reaches a spare gate over M2 and M3, at about 0.17 fF a micron, and an x1 gate at SS slows by about 5 ps a fF. A gate inserted at a distance d (along x plus y) takes a wire of about d in and one of about d out, so it costs about 1.7 ps a micron of d besides its own delay of about 15 ps: about 50 ps at 20 um and about 30 ps at 10 um. A fix can only go into a cone with that much slack, so the pitch sets which fixes are possible.
+
+On a square grid of pitch p every point lies within p of a grid point along x plus y. We use three pitches:
+
+- 20 um over the open standard-cell area, where a fix costs at most about 50 ps.
+- 10 um over the control units (sequencer, loader, unloader, register port), where a fix is most likely and costs at most about 30 ps. These units are small and placed among the datapath, so their area is found after global placement as the 10 um bins that hold at least 25 of their cells, about a tenth of a bin's cells.
+- Along each macro channel, an island at least every 20 um. The channels do not line up with one grid, since the limbs repeat every 27.23 um, so each is found by query of the facing pin edges of its macros (a mirrored macro west, an unmirrored one east). A cell in a channel is then within 10 um along it and half the channel's width (4.3 um) across it of an island.
+
+Cells that the grids leave farther than 20 um from every island, such as those between the end macros and the core edge, get islands of their own beside them. The few in the pin strips and in the 2.16 um gaps between stacked macros, where no island fits, may then lie up to an island's width farther. Islands keep clear of the macro halos, of the hold bands along the macro pin edges and of 6 um strips along the die edges over the span of the pins, where the port buffers go. The upper-layer straps block no cell and are ignored.
+
+Each island holds 26 LVT cells in a box 3.24 um wide (the width of a channel between its hold bands) and six rows high: two scan flops (``SDFHx1``) and one clock gate (``ICGx2``) of the design's types, four NAND2 and four NOR2 at x2, four inverters (x2), two buffers of the drive that the repair uses on long nets (``BUFx4``), two AOI22 and two OAI22 at x1 (the library's largest), two XOR2, one AO22 as the select, and one tie-high and one tie-low cell. That is 3.73 um2 an island. Every gate input and the flops' data inputs are tied to the island's tie-low cell, and the outputs are left open. Every spare cell is fixed in place and marked ``dont_touch``, the flops after the stitching, so that the repair neither sizes nor uses them.
+
+The spare flops are clock sinks and scan flops like every other flop. They are created with their scan enable on ``scan_en`` and their scan input on it as the swap leaves every scan flop, and the stitching then puts them into the chains by location, so the block stays full scan and the chains stay balanced. The islands over the register port's ``reg_clk`` flops (the box of those flops) clock their spare flops from ``reg_clk``, so that a fix in the port's front end needs no new crossing; the others are on ``clk``. Instances are named ``spare_<island>_<cell>``, with ``<island>`` as ``chanK_J``, ``ctrlN`` or ``openN``.
+
+The islands are made after global placement and before the stitching and the tree, by ``flow/spares.tcl`` with the areas of ``flow/spare_areas.tcl``. Run grade-4 placed 142 islands: 33 in the eight channels, 21 over the control units and 88 in the open area, 10 of them beside cells that the grid left beyond 20 um. That is 3,692 cells of 530.0 um2, among them 284 flops. One point of utilization is about 484 um2 in this outline, so the spares add about 1.1 points, and the starting utilization with them is 67.20% against the grade's ceiling of 70%. The own cell and floorplan checks count the spare cells in it, and the floorplan check counts the islands and their cell mix and measures the largest distance from a standard cell to its nearest island in the open area, the control area and each channel, on the placed and the final layouts.
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Release 2.0's clock-pin slew at TT was 57.7 ps against 60 ps (run slew-1). The worst pins were 45 flops of the add/subtract unit's input registers on one leaf net behind the unit's input gate, driven by a ``BUFx6f``: 74.2 ps at SS and 57.7 ps at TT. The tree builder aims at its slew on the register clock pins at SS, and 75 ps at SS is about 58 ps at TT (the ratio is 1.29 on these nets), so the aim itself lay 2 ps under the limit. Release 1.2's tree happened to stay below its aim, with more ``BUFx12f`` leaf drivers. The grade's tree used the aim in full, with 201 ``BUFx6f`` leaf nets against 163 and up to 53 flops on one. The grade now aims at 65 ps at SS, about 50 ps at TT, which leaves room for the routed wires and the spare flops.
+
+Clock gates
+~~~~~~~~~~~
+
+The clock gates of the library's DC family need about 30 ps more enable setup at SS than the plain ones of the same drive (74 against 44 ps at a sharp edge). In the first layout with spares, the tree's copies of the unloader's buffer gate were of that family and their enable from ``out_ready`` missed setup by 3.9 ps at SS. The grade's flow therefore leaves the DC gates out (``dont_use``), and the copies and repair use ``ICGx1`` to ``ICGx5``.
+
+Sign-off as one command
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the three layouts side by side, each to its GDS, and then runs the three levels one after another, the grade first: ``make grade-signoff``, ``make eco-signoff`` and ``make h2c-signoff``, each with its own checks, route check and equivalence, then the release checksums. A sign-off run takes most of the machine's memory, so the levels run in a sub-make with ``-j1`` whatever ``-j`` is given. Each level runs even when one before it failed, and the command fails when any did.
+
+Testbench
+~~~~~~~~~
+
+The bench's processes on ``clk`` and on ``reg_clk`` drew from one random generator, so where edges of the two clocks fell in one time step the order of the draws was the simulator's choice, and the run process changed state that the ``clk`` process read right after a register access returned at a ``reg_clk`` edge. Each drawing process now has a generator of its own, seeded from the run's seed, and no bench state is written on one clock's edge and read on the other's in the same time step. The bench is shared by every level, so the sign-offs of releases 1.1 and 1.2 in ``make signoff`` run the changed bench.
+

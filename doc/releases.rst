@@ -1,7 +1,7 @@
 Releases
 ========
 
-This note keeps the history of releases 1.0 to 1.2 at 833 ps, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
+This note keeps the history of releases 1.0 to 1.2 at 833 ps and of release 2.0, the 1.4 GHz grade's first layout, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
 
 Targets and results of releases 1.1 and 1.2
 -------------------------------------------
@@ -115,6 +115,80 @@ Figures are those of the sign-off of the release 1.2 layout, built from a clean 
 Other figures of full-6: 102,587 cells in the synthesis of the patched RTL (the equivalence reference), 124,484 placed cells, 23,023 um2 of cell area, 287.1 mW on the workload at TT (estimates, as below), and 1.39 m of signal wire. The ECO added 146 cells (21 flops, 120 gates, 5 hold buffers), removed 32, resized and moved none, and routed 283 nets again.
 
 Other figures of full-5: 102,488 synthesized cells, 124,370 placed cells with taps, buffers and the clock tree, 23,006 um2 of cell area, 287.1 mW on the workload at TT (the SRAM figures are estimates, since the macros have no power model and one typical timing view), and 1.38 m of signal wire on M2 to M7.
+
+Release 2.0
+-----------
+
+Release 2.0 was the 1.4 GHz grade's first layout (level ``h2c1400``, 714 ps): release 1.2's RTL laid out by the released flow with the grade's constraints, without spare cells, at the release commit 9fce92b. A clean checkout of that commit rebuilds it with ``make grade-signoff``. Its release run (release-4) on the layout of a clean checkout (full-8) ended in SIGNOFF PASS with 30 checks and nothing open, and its figures equal those of its first sign-off (grade-3). Release 2.1 replaces it as the grade's tape-out database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.0
+   * - setup at SS, 5% OCV, 25 ps uncertainty, both modes
+     - no violation at the grade's period
+     - +11.1 ps at 714 ps (TT +100.9, FF +146.9)
+   * - hold at SS, TT and FF, 8 ps uncertainty, both modes
+     - no violation; at least +5 ps at FF (own goal)
+     - +8.3 ps at FF, +29.4 at SS, +18.3 at TT
+   * - input, output and register-port budgets
+     - 45%, 50% and 45% of the clock
+     - 321.3 ps, 357 ps, 1.8 ns
+   * - die area
+     - at most 50,357 um2
+     - 50,356 um2, outline, pins and pin order held to release 1.2 (frozen check)
+   * - starting utilization, flops as scan flops
+     - 66% (1.2 GHz), at most 70% (1.4 GHz)
+     - 66.11%
+   * - clock insertion, every flop and macro clock pin
+     - at most 380 ps
+     - 314.5 ps
+   * - skew among flops
+     - at most 60 ps
+     - 43.0 ps
+   * - clock-pin slew at typical
+     - at most 60 ps
+     - 57.7 ps (57.6 ps in sign-off)
+   * - clock-path slew at every corner (SDC limit)
+     - 100 ps
+     - 81.8 ps
+   * - hold buffers
+     - under 7% of cell area
+     - 3.34%
+   * - SLVT cells
+     - at most 25%
+     - 14.7%
+   * - static IR drop a rail (macros at 1.8/1.2 and 2.1/1.4 mW, estimates)
+     - at most 2%
+     - 0.64%
+   * - power on the workload at TT (estimate)
+     -
+     - 332.6 mW
+   * - DRC beyond a stock block's rules, router violations
+     - none
+     - 0, 0 (108 windows)
+   * - throughput at two lanes
+     - 39.0 cycles a product
+     - 38.81
+   * - message interval at two lanes, START_SPACING 260,000
+     - about 270,000 cycles
+     - 272,816 cycles, 194.8 us (grade-function-1)
+   * - lines and branches covered
+     - 90%
+     - 100%, 99.4%
+   * - mutants caught, all and control
+     - 85%, 70%
+     - 100%, 90%
+   * - global-route overflow after the repair on its routes
+     - none before detailed routing
+     - 165 tracks (grade-2)
+   * - timing models against the routed block, port paths
+     - within 2 ps
+     - 0.58 ps
+
+Sign-off's instance power table splits release 2.0's 332.6 mW at TT into 287.3 mW for the macros (estimates), 29.8 mW for the other standard cells (11.7 mW sequential and 18.1 mW combinational) and 15.5 mW for the clock tree (grade-3's report). The grade-3 record scaled release 1.2's total with the clock and called 287 mW of that the macros' share, which did not match its own total.
 
 Release 1.2
 -----------
