@@ -42,6 +42,7 @@ $(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOUR
 	done && \
 	rsync -rc --delete --exclude /build --exclude /.patched --exclude /doc $$stage/ $(GRADE_SRC)/ && \
 	rm -rf $$stage
+	mkdir -p $(GRADE_SRC)/doc
 	ln -sfn ../build $(GRADE_SRC)/build
 	touch $@
 
