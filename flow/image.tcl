@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "2_place"}]
 set name [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : $stage}]
 set routing [expr {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)}]
+set highlight [expr {[info exists ::env(IMAGE_HIGHLIGHT)] ? $::env(IMAGE_HIGHLIGHT) : ""}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -15,6 +16,7 @@ set ::image_resolution [expr {double([$die dx]) / [[ord::get_db_block] getDefUni
 # Cells, macros and signal wires only: the supply grid would hide the rest
 set ::image_file $pnr_dir/$name.png
 set ::image_routing $routing
+set ::image_highlight $highlight
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -28,6 +30,11 @@ gui::show {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/Routing/*" visible true
     foreach layer {M1 M5 M6 M7 M8 M9 V5 V6 V7 V8} { gui::set_display_controls "Layers/$layer" visible false }
+  }
+  # The instances that match IMAGE_HIGHLIGHT, over the macros alone
+  if {$::image_highlight ne ""} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    select -type Inst -name $::image_highlight -highlight 0
   }
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true

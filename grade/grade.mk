@@ -100,6 +100,14 @@ grade-views-commit: grade-views
 	for view in $(COMMITTED_VIEWS); do cp $(GRADE_HANDOFF_DIR)/$$view grade/views/ || exit 1; done
 	for table in $(GRADE_TABLES); do cp $(GRADE_SRC)/doc/$$table grade/doc/ || exit 1; done
 
+# The spare islands over the macros of the final layout, committed as doc/spares.png
+.PHONY: grade-spare-image
+grade-spare-image: $(GRADE_SRC)/.patched
+	cd $(GRADE_SRC) && QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=spares IMAGE_HIGHLIGHT='spare_*' \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/pnr/spares_image.log flow/image.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 build/pnr/spares_image.log; exit 1; }
+	cp $(GRADE_PNR_DIR)/spares.png doc/spares.png
+
 grade-view-check: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) view_check
 
