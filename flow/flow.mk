@@ -24,7 +24,7 @@ $(PNR_DIR)/1_floorplan.odb: $(SYNTH_DIR)/h2c_engine.v constraints/h2c_func.sdc $
 	$(call pnr_run,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-                        flow/spare_areas.tcl
+                        flow/spare_areas.tcl flow/spare_enable.tcl
 	$(call pnr_run,flow/place.tcl,$(PNR_DIR)/2_place.log)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
 	  -log $(PNR_DIR)/2_place_image.log flow/image.tcl

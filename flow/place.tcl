@@ -28,6 +28,7 @@ set_opt_config -keep_port_buffers 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+if {$spare_cells} { source $flow_dir/spare_enable.tcl }
 
 # DETAILED PLACEMENT
 detailed_placement
