@@ -409,23 +409,31 @@ if {![info exists spare_cells] || !$spare_cells} {
     upvar #0 block block
     set bterm [$block findBTerm $port]
     set reached [dict create]
-    set queue [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [list [$bterm getNet]]}]
+    set inverted [dict create]
+    set queue [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [list [list [$bterm getNet] 0]]}]
     while {[llength $queue]} {
-      set queue [lassign $queue net]
-      if {[dict exists $reached [$net getName]]} continue
-      dict set reached [$net getName] 1
+      set queue [lassign $queue entry]
+      lassign $entry net parity
+      set seen [expr {$parity ? "inverted" : "reached"}]
+      if {[dict exists [set $seen] [$net getName]]} continue
+      dict set $seen [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
+        set next $parity
         if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
           set output [$inst findITerm Y]
+        } elseif {[string match INV* $master] && $pin eq "A"} {
+          # The repair also buffers with inverter pairs, so a net counts where it lies behind an even number
+          set output [$inst findITerm Y]
+          set next [expr {!$parity}]
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
           set output [$inst findITerm GCLK]
         } else {
           continue
         }
-        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        if {[$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $next] }
       }
     }
     return $reached
