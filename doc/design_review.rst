@@ -390,3 +390,53 @@ The reviewer then read the built grade, its copy, its checks and CI, and showed 
      - ``grade-own-checks`` named no parasitics, so its figures came from the checks' own extraction (row 27).
      - It names ``5_final.spef``.
      - The own-check lines of grade-3
+
+Review of the grade's tape-out database
+---------------------------------------
+
+The plan's section on release 2.1 was reviewed against the requirements by a reviewer with no part in it, with the built grade's flow, records and bench for facts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 33
+     - serious
+     - A regular 20 um grid cannot land islands in the macro channels: the limbs repeat every 27.23 um and a channel is 6.48 um wide inside its halos, so a grid column falls into at most two or three of the six register-file channels, and a read-capture flop at mid-band in an empty channel is 27 to 36 um from the nearest island.
+     - Channels are found by query of their facing pin edges, with an island at least every 20 um along each. The check measures the distance along x plus y in each channel.
+     - Floorplan check on the placed and final layouts, by area and channel (grade-4), seen to fail with island chan3_1 removed (checks-2)
+   * - 34
+     - serious
+     - Tying every spare input low ties the spare flops' scan enable low as well. Scan enable is connected at the floorplan, before spares exist, and the stitching rewires only the scan input, so a spare flop would load 0 on every shift clock and every chain downstream would shift out a constant.
+     - Spare flops get ``scan_en`` when created and their scan input from the stitching; only their data input is tied low.
+     - Own ``scan_chains`` shift simulation through all 16 chains on the final layout, and the floorplan check's ``spare_scan`` item (grade-4, grade-5)
+   * - 35
+     - serious
+     - "A few ps" for a 15 um wire is wrong: about 0.17 fF a micron and 5 ps a fF for an x1 gate at SS make 13 to 17 ps a leg, about 50 ps for a gate inserted 20 um away. The control cones that a fix most likely touches have +9 to +22 ps.
+     - A 10 um pitch over the control units, x2 NAND2 and NOR2 (AOI22 and OAI22 have x1 at most), and the wire cost in the plan and the integration notes.
+     - Floorplan check's ``spare_control`` item (grade-4, grade-5), plan and integration notes
+   * - 36
+     - serious
+     - Every spare flop on ``clk``, though the register port gets islands: a fix in the port's front end would put a ``clk`` flop into ``reg_clk`` logic, an unsynchronized crossing.
+     - The islands over the ``reg_clk`` flops hold their spare flops on ``reg_clk``.
+     - Floorplan check's ``spare_clocks`` item, sign-off's clock and crossing checks and the clock-arrival table with the spare sinks (grade-5, full-10)
+   * - 37
+     - minor
+     - The island script runs before the port buffers exist, so it cannot keep clear of them by query, and the upper-layer straps lie over every island.
+     - Keep-out strips derived from the pin positions; upper-layer straps ignored, since they block no cell.
+     - Legal placement with the port buffers beside the pins (``check_placement`` in the placement stage, grade-4)
+   * - 38
+     - minor
+     - The own cell and floorplan checks counted only the synthesized netlist's cells, so the utilization would read 66.11% with about a point of spares added.
+     - The spare cells count in the starting utilization, against the 70% ceiling.
+     - Own cell and floorplan checks (grade-4)
+   * - 39
+     - minor
+     - A generator per process leaves other races: the run process set the gap share, the discard count and the input queue right after a register access returned at a ``reg_clk`` edge, and the ``clk`` process read them in the same time step where the edges coincide. The bench is also that of releases 1.1 and 1.2.
+     - No bench state is written on one clock's edge and read on the other's in the same time step. The documents say that the released levels' sign-offs run the changed bench.
+     - Every bench run ending on the same cycle in both simulators at 714 and 833 ps (bench-sim-2)

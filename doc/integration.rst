@@ -126,14 +126,14 @@ Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``. In shift mode ``t
 The 1.4 GHz grade
 -----------------
 
-The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of run grade-2, which sign-off passed in grade-3. For the chip it changes:
+The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of release 2.1 with its spare cells (run grade-5), which ``make signoff`` built again from a clean checkout in full-10. For the chip it changes:
 
 - Nothing at the pins. The outline, the pin shapes and the pin order are held to release 1.2's by sign-off's frozen check (0 changes), and the pin table is release 1.2's line for line.
 - The clock of the streams: ``clk`` at 714 ps. The budgets outside the block are 321.3 ps for the input stream (45%), 357 ps for the output stream (50%, 10 fF load) and 1.8 ns for the register port (45% of ``reg_clk``, unchanged).
 - The timing models. They are those of a new layout, and the model check holds them to it within 0.58 ps (``make grade-view-check``).
-- The clock latency: the flops of ``clk`` are reached 271.5 to 314.5 ps after the clock port at SS, at a mean of 290.1 ps against release 1.2's 299.8 ps, and the port flops at a mean of 293.3 ps against 301.6 ps. The chip's tree for the grade must be balanced to these figures, not to release 1.2's.
+- The clock latency: the flops of ``clk``, the spare flops among them, are reached 286.9 to 342.1 ps after the clock port at SS, at a mean of 308.9 ps (release 2.0: 290.1 ps, release 1.2: 299.8 ps), and the port flops at a mean of 310.3 ps (293.3 and 301.6 ps). The chip's tree for the grade must be balanced to these figures.
 - The power: 332.6 mW on the workload at TT (estimate), so 475 mA a supply net, and 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap from sign-off's IR tables (run grade-3), with the macros counted at 2.1 and 1.4 mW. The static drop inside the block is 0.64% at worst.
-- The scan chains, which are stitched anew by location, 2,125 to 2,126 flops each.
+- The scan chains, which are stitched anew by location with the spare flops in them, 2,143 to 2,144 flops each.
 
 The start-up sequence and START_SPACING (260,000) are release 1.2's. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run grade-function-1). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
 
@@ -143,4 +143,66 @@ The start-up sequence and START_SPACING (260,000) are release 1.2's. A message s
 
 .. include:: ../grade/doc/handoff_scan.rst
 
-The grade's clock-arrival note is ``grade/doc/clock_arrival.rst``: its macro clock pins lead their flops by 61 to 81 ps at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at the macros.
+The grade's clock-arrival note is ``grade/doc/clock_arrival.rst``: its macro clock pins lead their flops by 78 to 95 ps at SS and 50 to 67 ps at FF, with a least hold slack of 30.5 ps at the macros.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 of the grade holds islands of spare cells for a later metal-only fix. Its final layout is the base that such a fix is held to, and the hand-off netlist holds the spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - pitch
+     - islands
+   * - register-file, microcode and constant channels (8), found from the facing macro pin edges
+     - at least every 20 um along each
+     - 33
+   * - control units (sequencer, loader, unloader, register port), the 10 um bins holding at least 25 of their cells
+     - 10 um
+     - 21
+   * - open standard-cell area, with islands beside the cells that the grid leaves farther than 20 um
+     - 20 um
+     - 88, 10 of them beside such cells
+
+Each island holds these LVT cells, 3.73 um2 in a box 3.24 um wide and six rows high, named ``spare_<island>_<cell>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - count
+   * - ``flop_1``, ``flop_2``
+     - ``SDFHx1``
+     - 2
+   * - ``clock_gate``
+     - ``ICGx2``
+     - 1
+   * - ``nand2_1`` to ``nand2_4``, ``nor2_1`` to ``nor2_4``
+     - ``NAND2x2``, ``NOR2x2``
+     - 4 each
+   * - ``inv_1`` to ``inv_4``
+     - ``INVx2``
+     - 4
+   * - ``buf_1``, ``buf_2``
+     - ``BUFx4``
+     - 2
+   * - ``aoi22_1``, ``aoi22_2``, ``oai22_1``, ``oai22_2``
+     - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+   * - ``xor2_1``, ``xor2_2``
+     - ``XOR2x2``
+     - 2
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+   * - ``tie_high``, ``tie_low``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+Every gate input and both flops' data inputs are on the island's tie-low net ``spare_<island>_low``; gate outputs and the tie-high output are open. Every spare cell is fixed and ``dont_touch``. The spare flops have their scan enable on ``scan_en`` and sit in the scan chains like every flop, and their clock pins are sinks of the tree, balanced with the rest: on ``reg_clk`` in the islands over the register port's ``reg_clk`` flops (2 spare flops), on ``clk`` elsewhere (282). A fix that uses a spare flop rewires its data input and output and leaves its scan pins and clock as they are.
+
+A fix reaches an island over M2 and M3 at about 0.17 fF a micron, and an x1 gate at SS slows by about 5 ps a fF. A gate inserted at a distance d along x plus y costs about 1.7 ps a micron of d, both wire legs, besides its own delay of about 15 ps: about 50 ps at 20 um and about 30 ps at 10 um. The floorplan check on the final layout gives the largest distance from a standard cell to its nearest island: 21.9 um in the open area, 9.9 um in the control area and 11.5 to 11.9 um in the channels (grade-5). A metal-only fix can only go into a cone with that much setup slack at SS.
+

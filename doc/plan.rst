@@ -402,7 +402,7 @@ For static IR drop each register-file macro is counted at 2.1 mW and each microc
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade runs release 1.2's testbench unchanged, with its eight runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on release 1.2's. No unit's pipeline changed, so the unit benches run as released, in the grade's copy.
+The grade runs release 1.2's testbench, since release 2.1 with the races between its clocks removed (run bench-sim-2), with its eight runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on release 1.2's. No unit's pipeline changed, so the unit benches run as released, in the grade's copy.
 
 The grade's tape-out database (release 2.1)
 -------------------------------------------
@@ -424,14 +424,19 @@ Cells that the grids leave farther than 20 um from every island, such as those b
 
 Each island holds 26 LVT cells in a box 3.24 um wide (the width of a channel between its hold bands) and six rows high: two scan flops (``SDFHx1``) and one clock gate (``ICGx2``) of the design's types, four NAND2 and four NOR2 at x2, four inverters (x2), two buffers of the drive that the repair uses on long nets (``BUFx4``), two AOI22 and two OAI22 at x1 (the library's largest), two XOR2, one AO22 as the select, and one tie-high and one tie-low cell. That is 3.73 um2 an island. Every gate input and the flops' data inputs are tied to the island's tie-low cell, and the outputs are left open. Every spare cell is fixed in place and marked ``dont_touch``, the flops after the stitching, so that the repair neither sizes nor uses them.
 
-The spare flops are clock sinks and scan flops like every other flop. They are created with their scan enable on ``scan_en`` and their scan input on it as the swap leaves every scan flop, and the stitching then puts them into the chains by location, so the block stays full scan and the chains stay balanced. The islands over the register port's ``reg_clk`` flops (the box of those flops) clock their spare flops from ``reg_clk``, so that a fix in the port's front end needs no new crossing; the others are on ``clk``. Instances are named ``spare_<island>_<cell>``, with ``<island>`` as ``chanK_J``, ``ctrlN`` or ``openN``.
+The spare flops are clock sinks and scan flops like every other flop. They are created with their scan enable on ``scan_en`` and their scan input on it as the swap leaves every scan flop, and the stitching then puts them into the chains by location, so the block stays full scan and the chains stay balanced. The placement repair strings the scattered spare flops' scan enables on weak buffers whose slew the flow's timer misreads (run grade-5), so after it each spare flop's scan enable is moved to the branch of the nearest other scan flop, at most 5.6 um away, and the buffers left without loads are removed (``flow/spare_enable.tcl``). The islands over the register port's ``reg_clk`` flops (the box of those flops) clock their spare flops from ``reg_clk``, so that a fix in the port's front end needs no new crossing; the others are on ``clk``. Instances are named ``spare_<island>_<cell>``, with ``<island>`` as ``chanK_J``, ``ctrlN`` or ``openN``.
 
 The islands are made after global placement and before the stitching and the tree, by ``flow/spares.tcl`` with the areas of ``flow/spare_areas.tcl``. Run grade-4 placed 142 islands: 33 in the eight channels, 21 over the control units and 88 in the open area, 10 of them beside cells that the grid left beyond 20 um. That is 3,692 cells of 530.0 um2, among them 284 flops. One point of utilization is about 484 um2 in this outline, so the spares add about 1.1 points, and the starting utilization with them is 67.20% against the grade's ceiling of 70%. The own cell and floorplan checks count the spare cells in it, and the floorplan check counts the islands and their cell mix and measures the largest distance from a standard cell to its nearest island in the open area, the control area and each channel, on the placed and the final layouts.
+
+.. image:: spares.png
+   :width: 500
+
+The picture shows the islands of run grade-4 over the macros (``make grade-spare-image``): the 10 um grid where the control units lie, mostly in the south-west, one island every 20 um or less along each channel, and the 20 um grid above and below the band.
 
 Clock-pin slew
 ~~~~~~~~~~~~~~
 
-Release 2.0's clock-pin slew at TT was 57.7 ps against 60 ps (run slew-1). The worst pins were 45 flops of the add/subtract unit's input registers on one leaf net behind the unit's input gate, driven by a ``BUFx6f``: 74.2 ps at SS and 57.7 ps at TT. The tree builder aims at its slew on the register clock pins at SS, and 75 ps at SS is about 58 ps at TT (the ratio is 1.29 on these nets), so the aim itself lay 2 ps under the limit. Release 1.2's tree happened to stay below its aim, with more ``BUFx12f`` leaf drivers. The grade's tree used the aim in full, with 201 ``BUFx6f`` leaf nets against 163 and up to 53 flops on one. The grade now aims at 65 ps at SS, about 50 ps at TT, which leaves room for the routed wires and the spare flops.
+Release 2.0's clock-pin slew at TT was 57.7 ps against 60 ps (run slew-1). The worst pins were 45 flops of the add/subtract unit's input registers on one leaf net behind the unit's input gate, driven by a ``BUFx6f``: 74.2 ps at SS and 57.7 ps at TT. The tree builder aims at its slew on the register clock pins at SS, and 75 ps at SS is about 58 ps at TT (the ratio is 1.29 on these nets), so the aim itself lay 2 ps under the limit. Release 1.2's tree happened to stay below its aim, with more ``BUFx12f`` leaf drivers. The grade's tree used the aim in full, with 201 ``BUFx6f`` leaf nets against 163 and up to 53 flops on one. The grade now aims at 65 ps at SS, about 50 ps at TT, which leaves room for the routed wires and the spare flops. Release 2.1 reads 47.2 ps at TT (run grade-5).
 
 Clock gates
 ~~~~~~~~~~~

@@ -411,3 +411,57 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 165
      - 0 beyond stock
      - 23,240
+   * - slew-1
+     - 9fce92b
+     - release 2.0's clock-pin slew traced: 57.7 ps at TT on BUFx6f leaves that used the tree's whole aim of 75 ps at SS; aim now 65 ps, 48.7 ps on grade-4
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench-sim-2
+     - 9d05e4b
+     - bench races removed: every bench run of both benches on the same cycle in Verilator and the four-state simulator at 714 and 833 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - checks-2
+     - 7ef4823
+     - spare-island check: passes on grade-4's placed and final layouts, fails with island chan3_1 removed; releases 1.1 and 1.2 unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-4
+     - 6988400
+     - the grade with 142 spare islands (3,692 cells, 530.0 um2), clock slew aim 65 ps, no DC clock gates; own checks and island check passed; sign-off failed max slew on 56 spare scan-enable pins (full-9)
+     - +13.6 (one corner)
+     - 0
+     - +9.6 at FF
+     - 181 (184 at the first global route)
+     - 0 router violations
+     - 23,590
+   * - full-9
+     - 6988400
+     - clean checkout (first start at dd9001d: make test passed, stopped on the grade copy's doc folder): make -j3 signoff built the three layouts in 17 minutes; the grade's sign-off failed max slew at SS on 56 spare scan-enable pins; stopped before releases 1.2 and 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-5
+     - a229b56
+     - release 2.1: spare flops' scan enables moved to the nearest scan flop's branch; own checks, island check, route check, equivalence and model check passed
+     - +6.3 (one corner)
+     - 0
+     - +10.7 at FF
+     - 427 (466 at the first global route)
+     - 0 router violations
+     - 23,565

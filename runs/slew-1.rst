@@ -38,4 +38,4 @@ The cause is the aim, not the structure, and about 290 spare flops were to join 
     TT  47.4  clknet_leaf_3__036210_  BUFx6f  43 flops
     TT  46.8  clknet_leaf_8__036371_  BUFx6f  42 flops
 
-with 185 ``BUFx6f`` and 72 ``BUFx12f`` leaf nets. The clock pins of clock gates are not among the pins that the limit names; the slowest of them reads 64.8 ps at SS on an ``ICGx1`` copy in the register file. The reading script was run from a scratch folder and is not kept.
+with 185 ``BUFx6f`` and 72 ``BUFx12f`` leaf nets. The final layout of release 2.1 (grade-5, with the spare flops' scan enables moved) reads 47.2 ps at TT in the own clock check. The clock pins of clock gates are not among the pins that the limit names; the slowest of them reads 64.8 ps at SS on an ``ICGx1`` copy in the register file. The reading script was run from a scratch folder and is not kept.
