@@ -465,3 +465,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 427 (466 at the first global route)
      - 0 router violations
      - 23,565
+   * - full-10
+     - a229b56
+     - clean checkout: make -j3 signoff built the layouts in 15.5 minutes; the grade's sign-off passed every layout check and failed only the record of release 2.0's figures (wire +6.0%, excepted endpoints 606 against 608); grade's own, island, route and equivalence checks passed; stopped in release 1.2's sign-off; release checksums 0 of 6 failed
+     - +6.5
+     - 0
+     - +10.8 at FF
+     - 427
+     - 0 beyond stock
+     - 23,647
