@@ -31,7 +31,7 @@ h2c1400,bench_cycles_per_product,38.81
 h2c1400,cell_area_um2,23239.6
 h2c1400,core_area_um2,48409.8
 h2c1400,die_area_um2,50356.3
-h2c1400,excepted_endpoints,608
+h2c1400,excepted_endpoints,606
 h2c1400,exceptions,14
 h2c1400,hold_slack_ns,0.008254
 h2c1400,max_delays_ns,4.714
@@ -40,4 +40,4 @@ h2c1400,power_mw,332.588
 h2c1400,setup_slack_ns,0.011069
 h2c1400,synth_cells,102592
 h2c1400,timed_endpoints,147155
-h2c1400,wire_length_um,1.35468e+06
+h2c1400,wire_length_um,1.43573e+06
