@@ -474,3 +474,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 427
      - 0 beyond stock
      - 23,647
+   * - release-5
+     - 2dbe1ba
+     - signoff run signoff/h2c1400.toml --release on full-10's layout after the record renewal (--only routing,exceptions --record): see runs/release-5.rst for the checks reached
+     - +6.5
+     - 0
+     - +10.8 at FF
+     - 427
+     - 0 beyond stock
+     - 23,647
