@@ -5,7 +5,7 @@ release-5: the release run of release 2.1
 
 Before it, ``signoff run signoff/h2c1400.toml --only routing,exceptions --record`` on the same layout in the working tree (06:02 to 07:01) renewed the two figures that full-10's record check had failed: the signal wire (1.4357e+06 um against release 2.0's 1.3547e+06) and the excepted endpoints (606 against 608). Both checks passed in that run.
 
-The checks reported by 08:05, all passed:
+It ended in SIGNOFF PASS with 31 checks and nothing open, from 07:03 to 08:10:
 
 ::
 
@@ -35,7 +35,14 @@ The checks reported by 08:05, all passed:
     PASS  power        4 of 4 items passed, 2460 s
     PASS  ir           2 of 2 items passed, 2913 s
     PASS  routing      6 of 6 items passed, 3007 s
-
-The clocks, sdc, exceptions, goals and record checks and the verdict had not been reported when this record was written.
+    PASS  exceptions   3 of 3 items passed, 3918 s
+    PASS  constrained  19 of 19 items passed, 3920 s
+    PASS  clocks       16 of 16 items passed, 3920 s
+    PASS  sdc          21 of 21 items passed, 3920 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS h2c1400: 31 passed; not applicable: antenna, levels, faults
 
 The figures are those of full-10's sign-off of the same layout (setup +6.5 ps at SS, hold +10.8 ps at FF, power 332.8 mW), whose table against release 2.0 is in full-10.
