@@ -13,7 +13,7 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-full-message grade-synth grade-place grade-route \
         grade-finish grade-views grade-views-commit grade-view-check grade-signoff grade-own-checks grade-equiv \
-        grade-route-check grade-floorplan-check grade-island-check grade-early
+        grade-route-check grade-floorplan-check grade-island-check grade-early grade-trace
 
 # PATCHED SOURCES
 # The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
@@ -150,3 +150,16 @@ grade-signoff: grade-views | $(ECO_PNR_DIR)/5_final.spef
 	test $$failed -eq 0
 	test "$$(cat build/signoff-grade.status)" -eq 0
 
+
+# SKEW AND OVERFLOW TRACES
+# Read the final layout: each flop's clock arrival at SS with its tree path (runs/skew-1.rst), and the global router's
+# overflow against the spare islands (runs/congestion-3.rst). The netlist is the one that the own checks write.
+GRADE_TRACE_DIR := $(GRADE_BUILD)/trace
+grade-trace: $(GRADE_SRC)/.patched
+	mkdir -p $(GRADE_TRACE_DIR)
+	cd $(GRADE_SRC) && TRACE_DB=build/pnr/5_final.odb TRACE_SPEF=build/pnr/5_final.spef TRACE_CSV=build/trace/flops.csv \
+	  TRACE_TREE_CSV=build/trace/tree.csv $(call pnr_run,flow/trace/skew.tcl,build/trace/skew.log) > /dev/null 2>&1 \
+	  || { tail -n 5 $(GRADE_TRACE_DIR)/skew.log; exit 1; }
+	python3 flow/trace/skew.py $(GRADE_TRACE_DIR)/flops.csv $(GRADE_TRACE_DIR)/tree.csv 330
+	python3 flow/trace/congestion.py $(GRADE_PNR_DIR)/4_congestion.rpt $(GRADE_PNR_DIR)/6_final.def \
+	  $(GRADE_BUILD)/checks/5_final.v

@@ -483,3 +483,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 427
      - 0 beyond stock
      - 23,647
+   * - skew-1
+     - a229b56
+     - release 2.1's skew traced (55.2 ps at SS): the late end is the branch under clkbuf_4_14__f_clk, 80 um from its driver on a 267 um net (input slew 88.3 ps), whose 827 flops lie 30 to 60 um south of it; not changed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - congestion-3
+     - a229b56
+     - release 2.1's overflow against the spare islands: 427 tracks, not at the islands (10.1% within 2 um against 16.6% of cells), 22 of 4,946 listed nets touch a spare cell; 195 tracks between limb 5's register file and the constant memories; rise from grade-4 not found
+     -
+     -
+     -
+     - 427
+     -
+     -
