@@ -43,7 +43,7 @@ The flow at SS and FF, in ps:
      - +6.3
      - +25.9 / +10.7
 
-Global routing ended 466 tracks over the adjusted capacity at its first pass and 427 after the repair on its routes (grade-4: 184 and 181), all in tracks held back for the detailed router, which ended with 0 violations as did the change stage. The moved scan enables add wire in the rows, and the overflow was not traced further.
+Global routing ended 466 tracks over the adjusted capacity at its first pass and 427 after the repair on its routes (grade-4: 184 and 181), all in tracks held back for the detailed router, which ended with 0 violations as did the change stage. The moved scan enables add wire in the rows. Congestion-3 later read the overflow against the islands: it lies away from them and their nets.
 
 The own checks, the island check, the route check, both equivalence proofs and the model check passed:
 
@@ -62,6 +62,6 @@ The own checks, the island check, the route check, both equivalence proofs and t
     ROUTE CHECK build/pnr/5_final.odb: 0 unlisted misses
     MODEL CHECK PASSED: worst difference 0.50 ps (in_ready, ss setup)
 
-The tree reaches its flops later and less evenly than grade-4's: 286.9 to 342.1 ps at SS against 283.2 to 324.1 ps, so 55.2 ps of skew against a limit of 60 ps, with 788 tree cells against 820. Why the skew grew was not traced. The layout has 130,170 cells of 23,565 um2 (flow's count), 19,439 of them SLVT.
+The tree reaches its flops later and less evenly than grade-4's: 286.9 to 342.1 ps at SS against 283.2 to 324.1 ps, so 55.2 ps of skew against a limit of 60 ps, with 788 tree cells against 820. Skew-1 later traced the late end to one tree branch whose buffer stands 80 um from its driver. The layout has 130,170 cells of 23,565 um2 (flow's count), 19,439 of them SLVT.
 
 Its sign-off is that of full-10, which built it again from a clean checkout.
