@@ -124,12 +124,19 @@ view_check:
 	  status=$$?; cat $(VIEW_CHECK_DIR)/compare.log; exit $$status
 
 # SIGN-OFF
-# Release 1.1's layout is built as far as the GDS and the hand-off views, then judged by the sign-off command and by
-# the own checks. make signoff runs it after the other levels.
+# Release 1.1's layout is built as far as the GDS and the hand-off views, then judged by the sign-off command, the own
+# checks, the route check and the equivalence proofs of the final layout, as the other levels are. make signoff runs
+# it after them. Each check runs even when one before it failed.
 .PHONY: h2c-signoff
 h2c-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
-	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef
+	failed=0; \
+	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef \
+	  || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory route_check ROUTE_CHECK_DB=$(PNR_DIR)/5_final.odb || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(PNR_DIR)/5_final.odb || failed=$$((failed + 1)); \
+	echo "H2C CHECKS $$failed of 3 failed"; \
+	test $$failed -eq 0
 	test "$$(cat build/signoff-full.status)" -eq 0
 
 # CHECKS
