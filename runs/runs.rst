@@ -501,3 +501,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 427
      -
      -
+   * - full-11
+     - e9515d4
+     - clean checkout: make -j3 signoff in 3 h 20 min (layouts 17.3 min, then about 61 min a level), 22 GB of build: SIGNOFF PASS at h2c1400 (31 checks), h2c-eco (31) and h2c (30); own checks 0 of 5 failed at each level; grade's island, route and equivalence checks and release 1.2's route and equivalence checks passed; release checksums 0 of 6 failed; release 1.1's route check and equivalence run afterwards in the clone, passed
+     - +6.5
+     - 0
+     - +10.8 at FF
+     - 427
+     - 0 beyond stock
+     - 23,647
+   * - release-6
+     - e9515d4
+     - signoff run signoff/h2c1400.toml --release on full-11's layout: SIGNOFF PASS, 31 checks, nothing open
+     - +6.5
+     - 0
+     - +10.8 at FF
+     - 427
+     - 0 beyond stock
+     - 23,647
