@@ -84,4 +84,6 @@ In the same clone, on this run's final layout of release 1.1, after the release 
 
 So every level's sign-off, own checks, route check and equivalence passed on this run's layouts, but release 1.1's route check and equivalence ran outside ``make signoff``: the target with them (commit 89d6a94) has not yet run inside a whole ``make signoff``.
 
+``make grade-view-check`` in the same clone then compared the grade's timing models with the routed block's port paths: ``MODEL CHECK PASSED: worst difference 0.50 ps (in_ready, ss setup)``, as on grade-5.
+
 Then ``signoff run signoff/h2c1400.toml --release`` on the grade's layout in the same clone ended in SIGNOFF PASS (release-6).
