@@ -65,7 +65,7 @@ Own checks (release 1.1 / release 1.2 / release 2.1): insertion 314.4 / 314.4 / 
 Release 1.1's route check and equivalence
 -----------------------------------------
 
-In the same clone, on this run's final layout of release 1.1, after the release run below (13:29 to 13:31):
+In the same clone, on this run's final layout of release 1.1, after the grade's release run (13:29 to 13:31):
 
 ::
 
@@ -86,4 +86,4 @@ So every level's sign-off, own checks, route check and equivalence passed on thi
 
 ``make grade-view-check`` in the same clone then compared the grade's timing models with the routed block's port paths: ``MODEL CHECK PASSED: worst difference 0.50 ps (in_ready, ss setup)``, as on grade-5.
 
-Then ``signoff run signoff/h2c1400.toml --release`` on the grade's layout in the same clone ended in SIGNOFF PASS (release-6).
+The grade's release run, ``signoff run signoff/h2c1400.toml --release`` on its layout in the same clone right after ``make signoff`` (12:16 to 13:26), ended in SIGNOFF PASS (release-6).
