@@ -112,7 +112,7 @@ Figures are those of the sign-off of the release 1.2 layout, built from a clean 
      - 0.46 ps
      - eco-3; ``make view_check``, full-5
 
-Other figures of full-6: 102,587 cells in the synthesis of the patched RTL (the equivalence reference), 124,484 placed cells, 23,023 um2 of cell area, 287.1 mW on the workload at TT (estimates, as below), and 1.39 m of signal wire. The ECO added 146 cells (21 flops, 120 gates, 5 hold buffers), removed 32, resized and moved none, and routed 283 nets again.
+Other figures of full-6: 102,587 cells in the synthesis of the patched RTL (the equivalence reference), 124,484 placed cells, 23,023 um2 of cell area, 287.1 mW on the workload at TT (estimates, as below), and 1.39 m of signal wire. Sign-off's power groups split the 287.1 mW into 246.9 mW for the macros (estimates), 26.1 mW for the other standard cells (10.7 mW sequential, 15.4 mW combinational) and 14.1 mW for the clock tree (full-11, which rebuilt the layout byte for byte and signed it off again). The ECO added 146 cells (21 flops, 120 gates, 5 hold buffers), removed 32, resized and moved none, and routed 283 nets again.
 
 Other figures of full-5: 102,488 synthesized cells, 124,370 placed cells with taps, buffers and the clock tree, 23,006 um2 of cell area, 287.1 mW on the workload at TT (the SRAM figures are estimates, since the macros have no power model and one typical timing view), and 1.38 m of signal wire on M2 to M7.
 
