@@ -302,7 +302,7 @@ Release 1.2 changes the start spacing after sign-off, as an ECO, so the change w
 Review of the 1.4 GHz grade
 ---------------------------
 
-The grade was reviewed against the requirements, the plan's grade section and the draft limits, by a reviewer with no part in it, working cases against the built design's specification and RTL.
+The grade was reviewed against the requirements, the plan's grade section and the draft limits, working cases against the built design's specification and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ The grade was reviewed against the requirements, the plan's grade section and th
      - The bound is eight cycles, and the loop may go from five to six only after restructuring inside the stages has been tried. In the event no stage was added, and the loop stays at five of eight cycles.
      - Placed and routed timing by unit (runs grade-1 and grade-2); the lane's unit bench, unchanged
 
-The reviewer then read the built grade, its copy, its checks and CI, and showed eight more cases. Rows 31 and 32 were already fixed in commit 128f650 when the review ended.
+A second pass read the built grade, its copy, its checks and CI, and gave eight more cases. Rows 31 and 32 were already fixed in commit 128f650 when the review ended.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ The reviewer then read the built grade, its copy, its checks and CI, and showed 
 Review of the grade's tape-out database
 ---------------------------------------
 
-The plan's section on release 2.1 was reviewed against the requirements by a reviewer with no part in it, with the built grade's flow, records and bench for facts.
+The plan's section on release 2.1 was reviewed against the requirements, with the built grade's flow, records and bench for facts.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,7 @@ The plan's section on release 2.1 was reviewed against the requirements by a rev
      - serious
      - Every spare flop on ``clk``, though the register port gets islands: a fix in the port's front end would put a ``clk`` flop into ``reg_clk`` logic, an unsynchronized crossing.
      - The islands over the ``reg_clk`` flops hold their spare flops on ``reg_clk``.
-     - Floorplan check's ``spare_clocks`` item, sign-off's clock and crossing checks and the clock-arrival table with the spare sinks (grade-5, full-10)
+     - Floorplan check's ``spare_clocks`` item, sign-off's clock and crossing checks and the clock-arrival table with the spare sinks (grade-5, full-10, full-11)
    * - 37
      - minor
      - The island script runs before the port buffers exist, so it cannot keep clear of them by query, and the upper-layer straps lie over every island.
