@@ -20,7 +20,7 @@ The whole run took 3 hours 20 minutes. The disk held 65 GB at its end, 21 GB mor
 What each level ran
 -------------------
 
-- The grade (release 2.1, ``h2c1400``): sign-off with its frozen table (pins, pin order and outline held to release 1.2), the own checks (clock, cells, clock arrival, scan shift through every chain, X propagation), the island check on the final layout, the route check and both equivalence proofs (the synthesized netlist against the RTL, the final layout against the synthesized netlist). Its final DEF is byte-equal to grade-5's.
+- The grade (release 2.1, ``h2c1400``): sign-off with its frozen table (pins, pin order and outline held to release 1.2), the own checks (clock, cells, clock arrival, scan shift through every chain, X propagation), the island check on the final layout, the route check and both equivalence proofs (the synthesized netlist against the RTL, the final layout against the synthesized netlist). Its final DEF is byte-equal to grade-5's; its GDS differs from grade-5's only in the creation times of the library and its 213 structures.
 - Release 1.2 (``h2c-eco``): sign-off, own checks, route check and both equivalence proofs.
 - Release 1.1 (``h2c``): sign-off and own checks. The target ran no route check and no equivalence proof of its own, unlike the other two levels; commit 89d6a94 adds both to it, and they were run on this run's layout afterwards (below).
 - The release checksums: release 1.1's and release 1.2's synthesized netlists, final DEFs and GDS rebuilt byte for byte.
