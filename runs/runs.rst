@@ -519,3 +519,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 427
      - 0 beyond stock
      - 23,647
+   * - ci-8
+     - 0085366
+     - .ci/run on a fresh clone, empty HOME, 4 threads: passed in 2,263 s; the grade's route check, early sign-off on the placed layout with spare cells, floorplan and island check and equivalence passed
+     - +5.9
+     - 0
+     - +3.2 at FF (before the change stage)
+     -
+     - 0
+     -
