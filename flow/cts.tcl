@@ -57,11 +57,16 @@ puts "CTS [llength $macro_clock_pins] memory clock pins taken off the tree"
 # TREE
 set trunk_range [string map {- :} $trunk_layers]
 create_ndr -name clock_trunk -width "$trunk_range *2" -spacing "$trunk_range *2"
+if {[info exists clock_tree_design] && $clock_tree_design} {
+  # A designed trunk to one tap a tile, with the builder's local trees below the taps (flow/clock_tree.tcl)
+  source $flow_dir/clock_tree.tcl
+} else {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_slew -max_skew $clock_skew -apply_ndr none -clone_clock_gates
 # The builder aims its slew at the registers only; a long net above them, such as the register-port clock's
 # run from the south centre to its registers at the west end, gets buffers here
 repair_clock_nets
+}
 estimate_parasitics -placement
 
 # TRUNK
@@ -85,6 +90,12 @@ foreach port {clk reg_clk} {
     set box [$net getTermBBox]
     set span [expr {double([$box dx] + [$box dy]) / $dbu}]
     if {!$drives_register && $span >= $trunk_min_span} { lappend trunk_nets $net }
+  }
+}
+if {[info exists clock_tree_design] && $clock_tree_design} {
+  foreach name $clock_trunk_net_names {
+    set net [$block findNet $name]
+    if {[lsearch -exact $trunk_nets $net] < 0} { lappend trunk_nets $net }
   }
 }
 foreach net $trunk_nets {
@@ -132,6 +143,13 @@ while {[branch_arrival $macro_clock_pins] < $target - $macro_delay_step / 2} {
 }
 detailed_placement
 estimate_parasitics -placement
+if {[info exists clock_tree_design] && $clock_tree_design} {
+  # LEAD FLOOR
+  # The memory clock pins cannot come earlier, so the flops' mean stays at least the lead above them: where the
+  # designed tree is faster, the run from the root to the centre takes the difference as delay, which every flop
+  # shares
+  source $flow_dir/clock_lead.tcl
+}
 set_dont_touch [concat [list $head] [lmap inst [$block getInsts] {
   if {[string match macro_clock_delay* [$inst getName]]} { set inst } else continue
 }]]

@@ -53,9 +53,12 @@ proc patch_hold {} {
 # REPAIR
 # Only a layout that misses something, or keeps less hold slack than the margin, is changed, and only the cells and
 # nets that the repair touches are routed again
-if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+set clock_taps_changed 0
+if {[info exists clock_tree_design] && $clock_tree_design} { source $flow_dir/clock_taps.tcl }
+if {$clock_taps_changed || $setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   remove_fillers
   global_route -start_incremental
+  if {$clock_taps_changed} { apply_tap_changes }
   if {$limits > 0} { repair_design }
   if {$setup < 0} { repair_timing -setup -setup_margin 0 }
   if {$hold < $eco_hold_margin} {

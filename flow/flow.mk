@@ -29,7 +29,8 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/place.tc
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) \
 	  -log $(PNR_DIR)/2_place_image.log flow/image.tcl
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAGE_SCRIPTS) flow/cts.tcl
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/clock_lead.tcl \
+                      flow/spare_areas.tcl
 	$(call pnr_run,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAGE_SCRIPTS) flow/route.tcl
@@ -39,7 +40,7 @@ $(PNR_DIR)/4_route.spef: $(PNR_DIR)/4_route.odb flow/extract.tcl flow/settings.t
 	$(call extract_run,$(PNR_DIR)/4_route.def,$@,$(PNR_DIR)/4_extract.log)
 
 # The change stage writes the final database and DEF
-$(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(STAGE_SCRIPTS) flow/eco.tcl
+$(PNR_DIR)/5_final.odb: $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.spef $(STAGE_SCRIPTS) flow/eco.tcl flow/clock_taps.tcl
 	$(call pnr_run,flow/eco.tcl,$(PNR_DIR)/5_eco.log)
 
 $(PNR_DIR)/5_final.spef: $(PNR_DIR)/5_final.odb flow/extract.tcl flow/settings.tcl

@@ -33,3 +33,54 @@ set spare_island_cells {
   tie_high TIEHIx1_ASAP7_75t_L 1
   tie_low TIELOx1_ASAP7_75t_L 1
 }
+
+# CLOCK TREE BY DESIGN (release 2.2, flow/clock_tree.tcl)
+# Splits from the centre: first across the band at the gap between the register file's macro rows, then twice across
+# the lanes, then once more in y, for 16 tiles of about equal flop counts (doc/plan.rst, the grade's clock tree)
+set clock_tree_design 1
+set clock_tree_order {y x x y}
+# The last two splits share one buffer, which drives the four taps of an H
+set clock_trunk_unbuffered {3}
+# Root, centre buffer, then the branch buffers of each depth below the centre, in SLVT: with LVT the trunk's five
+# stages and their long wires took about 215 ps of the insertion
+set clock_trunk_masters {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Tap drivers, and the sizes that the trim chooses among
+set clock_tap_master BUFx16f_ASAP7_75t_SL
+set clock_tap_masters {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Each clock gate copy serves at most this many flops of one tile, over at most this span (x plus y of their box); a
+# group under the least count joins the nearest group of its gate where the span allows
+set clock_gate_flops 20
+set clock_gate_span 24.0
+set clock_gate_least 4
+set clock_gate_masters {6 ICGx2_ASAP7_75t_L 12 ICGx3_ASAP7_75t_L 18 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L}
+# Local trees below the taps: designed (a gate level of clock gates and pad buffers, a leaf level and a mid level,
+# flow/clock_tree.tcl) or the builder's (run tree-1); counts, spans in um and sizes by count at each level
+set clock_local_tree designed
+set clock_pad_flops 24
+set clock_pad_span 24.0
+set clock_pad_masters {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L}
+set clock_leaf_cells 8
+set clock_leaf_span 24.0
+set clock_leaf_masters {4 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L}
+set clock_mid_cells 6
+set clock_mid_span 30.0
+set clock_mid_masters {3 BUFx12f_ASAP7_75t_L 6 BUFx16f_ASAP7_75t_L}
+# Trim: at most this many delay buffers ahead of a tap driver, each about a step in ps; the sizes that each level
+# chooses among (a gate-level cell keeps to its kind, clock gate or pad buffer); passes over the levels, the best kept
+set clock_tap_delays 4
+set clock_tap_delay_step 12.0
+set clock_tap_delay_master BUFx2_ASAP7_75t_SL
+set clock_mid_trim_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_leaf_trim_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_gate_trim_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_pad_trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trim_passes 3
+# The builder's local trees, where asked for, and the register port's tree: sink cluster diameter and longest way
+# between two tree cells in um, skew limit in ps
+set clock_local_diameter 24.0
+set clock_local_distance 40.0
+set clock_local_cluster 24
+set clock_local_skew 20
+# The change stage reads the taps again on the extracted layout and resizes tap drivers if the skew among flops at
+# SS is over this goal in ps
+set clock_skew_goal 40.0
