@@ -4,6 +4,7 @@ set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "2_pla
 set name [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : $stage}]
 set routing [expr {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)}]
 set highlight [expr {[info exists ::env(IMAGE_HIGHLIGHT)] ? $::env(IMAGE_HIGHLIGHT) : ""}]
+set net_highlight [expr {[info exists ::env(IMAGE_NET_HIGHLIGHT)] ? $::env(IMAGE_NET_HIGHLIGHT) : ""}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -17,6 +18,7 @@ set ::image_resolution [expr {double([$die dx]) / [[ord::get_db_block] getDefUni
 set ::image_file $pnr_dir/$name.png
 set ::image_routing $routing
 set ::image_highlight $highlight
+set ::image_net_highlight $net_highlight
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -34,8 +36,10 @@ gui::show {
   # The instances that match IMAGE_HIGHLIGHT, over the macros alone
   if {$::image_highlight ne ""} {
     gui::set_display_controls "Instances/StdCells/*" visible false
-    select -type Inst -name $::image_highlight -highlight 0
+    foreach pattern $::image_highlight { select -type Inst -name $pattern -highlight 0 }
   }
+  # The nets that match IMAGE_NET_HIGHLIGHT, drawn in a second colour
+  foreach pattern $::image_net_highlight { select -type Net -name $pattern -highlight 1 }
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::image_resolution $::image_file

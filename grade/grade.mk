@@ -13,7 +13,7 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
 
 .PHONY: grade-src grade-test grade-unit grade-bench grade-bench-sim grade-full-message grade-synth grade-place grade-route \
         grade-finish grade-views grade-views-commit grade-view-check grade-signoff grade-own-checks grade-equiv \
-        grade-route-check grade-floorplan-check grade-island-check grade-early grade-trace
+        grade-route-check grade-floorplan-check grade-island-check grade-early grade-trace grade-trunk-image
 
 # PATCHED SOURCES
 # The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
@@ -90,8 +90,12 @@ grade-units: $(GRADE_SRC)/.patched
 
 # HAND-OFF VIEWS
 # Written in the copy into build/grade/build/handoff; the abstract and the timing models are committed in grade/views
+# The copy is no repository, so its clock-arrival note is told the last commit that changed a source of the layout
+GRADE_LAYOUT_SOURCES := rtl constraints flow tools eco design.json grade/constraints grade/flow grade/rtl grade/design.json \
+  $(GRADE_PATCHES) ':(exclude)flow/trace' ':(exclude)flow/checks' ':(exclude)flow/views'
+GRADE_SOURCE_COMMIT = $(shell git log -1 --format=%h -- $(GRADE_LAYOUT_SOURCES) 2>/dev/null)
 grade-views: $(GRADE_SRC)/.patched
-	$(GRADE_MAKE) views
+	SOURCE_COMMIT=$(GRADE_SOURCE_COMMIT) $(GRADE_MAKE) views
 
 # The tables that the views write into the copy's doc/ are kept in grade/doc for the integration notes
 GRADE_TABLES := handoff_clocks.rst handoff_scan.rst handoff_supply.rst clock_arrival.rst
@@ -108,14 +112,26 @@ grade-spare-image: $(GRADE_SRC)/.patched
 	  || { tail -n 5 build/pnr/spares_image.log; exit 1; }
 	cp $(GRADE_PNR_DIR)/spares.png doc/spares.png
 
+# The designed clock trunk and its taps over the floorplan of the final layout, committed as doc/clock_trunk.png
+.PHONY: grade-trunk-image
+grade-trunk-image: $(GRADE_SRC)/.patched
+	cd $(GRADE_SRC) && QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_NAME=clock_trunk \
+	  IMAGE_HIGHLIGHT='clk_trunk_* clk_tap_*' IMAGE_NET_HIGHLIGHT='clk_trunk_*' \
+	  openroad -no_splash -exit -threads $(THREADS) -log build/pnr/clock_trunk_image.log flow/image.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 build/pnr/clock_trunk_image.log; exit 1; }
+	cp $(GRADE_PNR_DIR)/clock_trunk.png doc/clock_trunk.png
+
 grade-view-check: $(GRADE_SRC)/.patched
 	$(GRADE_MAKE) view_check
 
 # CHECKS
 # The own checks run in the copy with the grade's utilization limit of at most 70%
 GRADE_UTILIZATION_MAX := 70
+# From release 2.2 the grade's clock check holds the designed tree's goals: skew among flops at most 40 ps and
+# insertion not above release 2.1's 342.1 ps
+GRADE_CLOCK_GOALS := CLOCK_SKEW_MAX=40 CLOCK_INSERTION_MAX=342.1
 grade-own-checks: $(GRADE_SRC)/.patched
-	$(GRADE_MAKE) own_checks UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) CHECK_DB=build/pnr/5_final.odb \
+	$(GRADE_MAKE) own_checks UTILIZATION_MAX=$(GRADE_UTILIZATION_MAX) $(GRADE_CLOCK_GOALS) CHECK_DB=build/pnr/5_final.odb \
 	  CHECK_SPEF=build/pnr/5_final.spef HANDOFF_DIR=
 
 grade-route-check: $(GRADE_SRC)/.patched

@@ -10,11 +10,17 @@ CHECK_THREADS ?= 4
 CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
 CHECK_NETLIST ?= $(CHECK_DIR)/$(CHECK_STAGE).v
 CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_SPEF=$(CHECK_SPEF) FLOW_THREADS=$(CHECK_THREADS) \
-  $(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX))
+  $(if $(UTILIZATION_MAX),UTILIZATION_MAX=$(UTILIZATION_MAX)) \
+  $(if $(CLOCK_SKEW_MAX),CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX)) $(if $(CLOCK_INSERTION_MAX),CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX))
 
 # A level whose outline was fixed by another gives its ceiling of starting utilization in percent (for example
 # UTILIZATION_MAX=70). Left empty, the cell and floorplan checks hold the settings' target within 0.5 points.
 UTILIZATION_MAX ?=
+# A level may hold its clock tree to goals tighter than the limits, in ps at any corner: skew among the flops of a
+# clock (CLOCK_SKEW_MAX) and insertion at any flop or memory clock pin (CLOCK_INSERTION_MAX). Left empty, the clock
+# check holds the limits of 60 and 380 ps.
+CLOCK_SKEW_MAX ?=
+CLOCK_INSERTION_MAX ?=
 
 CHECKS := clock_check cell_check clock_arrival scan_sim xprop_sim
 

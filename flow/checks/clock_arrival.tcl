@@ -173,6 +173,8 @@ puts [format "CHECK clock_arrival_hold %s 0.0 %s" [expr {$hold_slack eq "" ? "no
 # The note carries the worst rows by hold slack; the CSV holds all of them
 set commit "unknown"
 catch { set commit [exec git -C $project_dir rev-parse --short HEAD] }
+# A copy that is no repository (the grade's) is told the commit of the sources that built its layout
+if {[info exists ::env(SOURCE_COMMIT)] && $::env(SOURCE_COMMIT) ne ""} { set commit $::env(SOURCE_COMMIT) }
 set source_name [string map [list $project_dir/ ""] $database]
 set ranked [lsort -real -index end [lmap row $rows {
   set holds [lmap index {7 12} { lindex $row $index }]

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] corners.tcl]
 # LIMITS
 set insertion_limit 380.0
 set skew_limit 60.0
+# A level's own tighter goals, where it gives them
+if {[info exists ::env(CLOCK_INSERTION_MAX)] && $::env(CLOCK_INSERTION_MAX) ne ""} {
+  set insertion_limit $::env(CLOCK_INSERTION_MAX)
+}
+if {[info exists ::env(CLOCK_SKEW_MAX)] && $::env(CLOCK_SKEW_MAX) ne ""} { set skew_limit $::env(CLOCK_SKEW_MAX) }
 set typical_pin_slew_limit 60.0
 
 # The clock-path slew limit of each mode is the one that its SDC sets
