@@ -177,5 +177,8 @@ grade-trace: $(GRADE_SRC)/.patched
 	  TRACE_TREE_CSV=build/trace/tree.csv $(call pnr_run,flow/trace/skew.tcl,build/trace/skew.log) > /dev/null 2>&1 \
 	  || { tail -n 5 $(GRADE_TRACE_DIR)/skew.log; exit 1; }
 	python3 flow/trace/skew.py $(GRADE_TRACE_DIR)/flops.csv $(GRADE_TRACE_DIR)/tree.csv 330
+	cd $(GRADE_SRC) && TRACE_DB=build/pnr/5_final.odb $(call pnr_run,flow/trace/clock_cells.tcl,build/trace/clock_cells.log) \
+	  > /dev/null 2>&1 || { tail -n 5 $(GRADE_TRACE_DIR)/clock_cells.log; exit 1; }
+	grep '^CLOCK CELLS' $(GRADE_TRACE_DIR)/clock_cells.log
 	python3 flow/trace/congestion.py $(GRADE_PNR_DIR)/4_congestion.rpt $(GRADE_PNR_DIR)/6_final.def \
 	  $(GRADE_BUILD)/checks/5_final.v
