@@ -453,3 +453,122 @@ Testbench
 
 The bench's processes on ``clk`` and on ``reg_clk`` drew from one random generator, so where edges of the two clocks fell in one time step the order of the draws was the simulator's choice, and the run process changed state that the ``clk`` process read right after a register access returned at a ``reg_clk`` edge. Each drawing process now has a generator of its own, seeded from the run's seed, and no bench state is written on one clock's edge and read on the other's in the same time step. The bench is shared by every level, so the sign-offs of releases 1.1 and 1.2 in ``make signoff`` run the changed bench.
 
+
+The grade's clock tree by design (release 2.2)
+----------------------------------------------
+
+Release 2.1's flop tree is the tree builder's own topology. Its skew among flops was 55.2 ps at SS (release 2.1's first layout: 40.9 ps), and run skew-1 traced the late end to one buffer that the builder placed 80 um from its driver. A tree whose skew moves by 14 ps with a small placement change is not one that a chip, or a later metal-only fix, can rely on. Release 2.2 builds the flop tree of ``clk`` from the floorplan by a script of its own (``flow/clock_tree.tcl``), which the tree stage reads where ``clock_tree_design`` is set; only the grade's settings set it, so releases 1.1 and 1.2 build the builder's tree as released. The script finds the core, the rows, the macros, the channels and the gap between the register file's macro rows by query and types in no coordinate. The register port's 89 flops on ``reg_clk`` keep the builder's tree, and the memory clock pins keep their own branch.
+
+Paths and split lines
+~~~~~~~~~~~~~~~~~~~~~
+
+Before the tiles were fixed, release 2.1's routed layout (full-11) was timed with one corner and one mode loaded, as sign-off does (``flow/trace/paths.tcl``): the 245 paths under 30 ps of setup slack at SS in ``func`` and the 3,072 under 20 ps of hold slack at FF (the flow's constraints leave ``scan_en`` free, so ``func`` and ``shift`` give the same hold paths). ``flow/trace/paths.py`` then split the flops into tiles for each order of splits and counted, for each kind of path, the depth at which launch and capture part (0: at the first split; 4: in one tile):
+
+- The lane-slot paths are almost all the lane's ``turn`` and ``stage3_control`` registers fanning out to every slot: launch at one place, capture across the whole lane. Whatever the split, they cross the splits that run through the lane; with the first split in y they cross it where a lane's slots lie on the other side of the register file's gap.
+- The add/subtract paths run east and west across the south half (input registers at x 78 to 141 um, sums up to x 219 um), so they cross the first split in x.
+- The staging and digit registers (``operand_x``, ``operand_y``, staging) are loaded from the same ``turn`` registers and behave like the slot paths; the channel reads have more than 30 ps of setup slack and none is critical; the port paths are few; the shift paths lie almost all in one tile, since the chains run by clock gate and location.
+
+.. list-table:: Setup-critical paths (under 30 ps at SS) by common depth, for orders of splits at the medians, 16 tiles (run tree-1)
+   :header-rows: 1
+
+   * - order
+     - depth 0
+     - depth 1
+     - depth 2
+     - depth 3
+     - same tile
+   * - y x y x
+     - 73
+     - 87
+     - 78
+     - 2
+     - 32
+   * - x y x y
+     - 102
+     - 70
+     - 4
+     - 84
+     - 22
+   * - y x x y
+     - 73
+     - 87
+     - 7
+     - 89
+     - 30
+   * - x y y x
+     - 102
+     - 70
+     - 88
+     - 2
+     - 22
+
+At 32 tiles the counts at depths 0 to 2 are the same and a fifth split adds a level. The orders put 73 to 102 paths across the first split either way; the choice follows the geometry. The core's centre lies in the gap between the register file's macro rows, where rows exist only in the channels, so the centre buffer must stand 11.5 um off the centre in x (design review, row 44). With the first split in y, that offset adds the same length to both arms; with it in x, it would unbalance them by 23 um. The tree therefore splits y, x, x, y: across the band at the gap, twice across the lanes, once more in y. The split in y at the gap keeps each channel's flops with the half beside them, and the x splits are moved out of any channel that they would cut. With these lines the setup-critical paths part at depth 0 (120, 98 of them lane-slot paths whose slots sit in the copy B channels south of the gap), depth 1 (106, 96 add/subtract), depth 2 (7) and depth 3 (39), and 14 lie in one tile. All hold-critical paths but 84 shift and 33 port paths lie in one tile.
+
+Structure
+~~~~~~~~~
+
+- Root: a ``BUFx24`` (SLVT) at the ``clk`` pin on the south edge. It drives the run north to the centre buffer, 104.6 um, which every flop shares.
+- Centre: a ``BUFx24`` in the limb 2 channel between the register file's macro rows, 11.5 um west of the core's centre. It drives two arms of 72.5 and 72.9 um to the level-1 buffers at the middle of the south and north halves.
+- Level 1 drives the level-2 buffers east and west (four arms of 59.2 to 61.3 um), and each level-2 buffer drives four taps as an H (16 arms of 47.1 to 49.6 um); the third split shares the level-2 buffer, so a tap is five buffers from the pin. The trunk's nets take the doubled width and spacing on M5 and M6.
+- The trunk's cells are SLVT ``BUFx24``: in LVT its five stages and their long wires took about 215 ps of the insertion.
+- Taps: one ``BUFx8`` to ``BUFx24`` driver (SLVT) a tile. The tree's points come from the tiles' flop centres averaged level by level, so that every root-to-tap path has the same arms; the tiles are then cut again through those points, so that each tap stands at its tile's middle. That leaves 1,469 to 3,243 flops a tile rather than about equal counts (the median splits gave 1,989 to 2,346); the trims take the difference in load.
+
+.. image:: clock_trunk.png
+   :width: 500
+
+The picture shows the trunk's cells and routed nets over the floorplan of run tree-1 (``make grade-trunk-image``): the run from the south-centre pin to the centre buffer in the channel, the two arms over the band, and the H of each level-2 buffer to its four taps.
+
+Local trees
+~~~~~~~~~~~
+
+The plan gave the local trees to the tree builder, built over each tile's sinks alone. Run tree-1 built them so, with 13 settings of cluster size, cluster diameter, distance between tree cells, SLVT buffers and 16 or 32 tiles: the builder put 3 to 7 cells below a tap, with its own root buffer behind each tap and binary levels above its leaves, and the tiles' mid-ranges spread over 41 to 77 ps before any trim, with the latest flop at 335 to 413 ps on estimated wires. The local trees are therefore built by the script too, with the same depth everywhere:
+
+- Gate level: each clock gate is copied per tile and per group of at most 20 of its flops over at most 24 um (x plus y of their box), each copy at the mean place of its flops; a group of fewer than 4 flops joins the nearest group of the same gate where the span allows. Flops on ``clk`` itself get a pad buffer per group of at most 24, which stands in for a gate. That makes 4,713 gates (370 of the design's, 4,343 copies) and 253 pad buffers.
+- Leaf level: a buffer per group of at most 8 gate-level cells over 24 um; mid level: a buffer per group of at most 6 leaves over 30 um; the tap drives the mids. Every flop is then a mid, a leaf and a gate below its tap.
+- Trim: each tile's mid-range at SS, (earliest + latest) / 2 of its flops, is brought to one target, the latest of the tiles' earliest reachable mid-ranges, by the tap driver's size and delay buffers (SLVT ``BUFx2``) ahead of it. Then, level by level, each mid and leaf buffer's flops' mean and each gate's flops' mid-range are brought to the same target by size, within the slew aim at its loads, and by delay buffers ahead of mids, leaves and gates that lie a step early. The levels are trimmed three times over and the pass with the least skew is kept. Each level is judged in a few timing updates: every cell of the level is set to each size in turn, and its own delay for that size read.
+- The change stage reads the taps again on the extracted layout and resizes tap drivers, one at a time where the skew falls most, if the skew among flops is over 40 ps (``flow/clock_taps.tcl``).
+
+The tap's own net spans its tile and reaches up to 69.8 um, in the tiles that hold the band's channels; the nets below the mids keep to the groups' spans. This is more than the about 30 um that the plan asked of every net below a tap, and is listed as open.
+
+Insertion and the macro lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen taps take four splits, with the third sharing the second's buffer, so a flop sits eight cells from the pin: five of the trunk and three of its tile. At release 2.1's stage delays (about 30 ps a trunk level, 37 ps a buffer stage over 12 sinks, 42 ps a gate) that is about 300 ps, before the trims' delays and the tiles' tails. On run tree-1's routed layout the early arrivals at SS are 33.7 ps at the root's output, 80.5 ps at the centre's, 120.5 ps at level 1, 155.9 ps at level 2 and about 192 ps at a tap's output; a tile's mid, leaf and gate take about 21 to 24 ps each, and the trims' delay buffers about 20 to 26 ps where they stand. The flops arrive at 303.0 to 339.6 ps at SS, midway between early and late, under release 2.1's 342.1 ps.
+
+The memory clock pins arrive at 218.8 to 229.9 ps at SS with no delay buffer on their branch, so the flops' mean arrival must stay at least the lead of 60 ps above them, at about 280 ps (design review, row 40). The tree stage's lead step (``flow/clock_lead.tcl``) would delay the run from the root to the centre while it was not; the designed tree's flops reach a mean of 288.8 ps at the tree stage and 317.5 ps on the routed layout, so no delay was needed. The tree stage prints the lead at SS beside the least memory-input hold at FF before repair (70.1 and 12.6 ps in tree-1); on the routed layout the memory clock pins lead their flops by 88.8 to 106.4 ps at SS, and the least hold slack at a memory input is 37.6 ps at FF.
+
+OCV by kind of path
+~~~~~~~~~~~~~~~~~~~
+
+The 5% derate acts on the clock path below the point that launch and capture share, so a setup path carries about 10% of the insertion less the common arrival. On tree-1's routed layout, with the flops' mean at 317.5 ps at SS (midway) and 216 ps at FF:
+
+.. list-table:: Clock OCV by common point (run tree-1)
+   :header-rows: 1
+
+   * - paths part at
+     - common point, SS
+     - setup OCV at SS
+     - hold OCV at FF
+     - kinds of critical path there
+   * - the first split (y)
+     - centre, about 85 ps
+     - about 23 ps
+     - about 16 ps
+     - lane slot (98), staging and digit (15), port (4)
+   * - the second split (x)
+     - level 1, about 127 ps
+     - about 19 ps
+     - about 13 ps
+     - add/subtract (96), port (6)
+   * - the third or fourth split
+     - level 2, about 164 ps
+     - about 15 ps
+     - about 11 ps
+     - lane slot (24), add/subtract (12), shift hold (75)
+   * - inside a tile
+     - tap to gate, 202 to 300 ps
+     - 12 ps down to 2 ps
+     - 8 ps down to 1 ps
+     - shift hold (2,980), add/subtract (11)
+
+Setup at SS came out at +21.9 ps on tree-1's layout against release 2.1's +6.5 ps, and hold at FF at +9.4 ps.

@@ -1,7 +1,7 @@
 Releases
 ========
 
-This note keeps the history of releases 1.0 to 1.2 at 833 ps and of release 2.0, the 1.4 GHz grade's first layout, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
+This note keeps the history of releases 1.0 to 1.2 at 833 ps, of release 2.0, the 1.4 GHz grade's first layout, and of release 2.1, its first tape-out database, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
 
 Targets and results of releases 1.1 and 1.2
 -------------------------------------------
@@ -115,6 +115,86 @@ Figures are those of the sign-off of the release 1.2 layout, built from a clean 
 Other figures of full-6: 102,587 cells in the synthesis of the patched RTL (the equivalence reference), 124,484 placed cells, 23,023 um2 of cell area, 287.1 mW on the workload at TT (estimates, as below), and 1.39 m of signal wire. Sign-off's power groups split the 287.1 mW into 246.9 mW for the macros (estimates), 26.1 mW for the other standard cells (10.7 mW sequential, 15.4 mW combinational) and 14.1 mW for the clock tree (full-11, which rebuilt the layout byte for byte and signed it off again). The ECO added 146 cells (21 flops, 120 gates, 5 hold buffers), removed 32, resized and moved none, and routed 283 nets again.
 
 Other figures of full-5: 102,488 synthesized cells, 124,370 placed cells with taps, buffers and the clock tree, 23,006 um2 of cell area, 287.1 mW on the workload at TT (the SRAM figures are estimates, since the macros have no power model and one typical timing view), and 1.38 m of signal wire on M2 to M7.
+
+Release 2.1
+-----------
+
+Release 2.1 was the grade's tape-out database: the grade laid out again with 142 islands of spare cells, with the tree builder's own flop tree, at the release commit a229b56 (layout sources; later commits up to e9515d4 add records). A clean checkout of that commit rebuilds it with ``make grade-signoff``. ``make signoff`` from a clean checkout of e9515d4 (full-11) built it and judged it SIGNOFF PASS with 31 checks, the frozen table holding pins, pin order and outline to release 1.2, with the own checks, island check, route check and both equivalence proofs passing; the release run on that layout (release-6) ended in SIGNOFF PASS with nothing open. Release 2.2 replaces it, with a designed flop tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1
+   * - setup at SS, 5% OCV, 25 ps uncertainty, both modes
+     - no violation at the grade's period
+     - +6.5 ps at 714 ps (TT +94.5, FF +136.6)
+   * - hold at SS, TT and FF, 8 ps uncertainty, both modes
+     - no violation; at least +5 ps at FF (own goal)
+     - +10.8 ps at FF, +25.9 at SS, +17.7 at TT
+   * - input, output and register-port budgets
+     - 45%, 50% and 45% of the clock
+     - 321.3 ps, 357 ps, 1.8 ns
+   * - die area
+     - at most 50,357 um2
+     - 50,356 um2, outline, pins and pin order held to release 1.2 (frozen check)
+   * - starting utilization, flops as scan flops, spare cells included
+     - at most 70% (1.4 GHz)
+     - 67.20%
+   * - spare cells
+     - islands at about 20 um, 10 um over the control units, every 20 um along each channel
+     - 142 islands, 3,692 cells, 530.0 um2; farthest cell 21.9 um (open), 9.9 um (control), 11.9 um (channels)
+   * - clock insertion, every flop and macro clock pin
+     - at most 380 ps
+     - 342.1 ps
+   * - skew among flops
+     - at most 60 ps
+     - 55.2 ps
+   * - clock-pin slew at typical
+     - at most 60 ps
+     - 47.2 ps
+   * - clock-path slew at every corner (SDC limit)
+     - 100 ps
+     - 88.3 ps
+   * - hold buffers
+     - under 7% of cell area
+     - 3.39%
+   * - SLVT cells
+     - at most 25%
+     - 14.7%
+   * - static IR drop a rail (macros at 2.1/1.4 mW, estimates)
+     - at most 2%
+     - 0.64%
+   * - power on the workload at TT (estimate): total, macros, other standard cells, clock tree
+     -
+     - 332.8 mW: 287.3, 29.9, 15.5
+   * - DRC beyond a stock block's rules, router violations
+     - none
+     - 0, 0 (108 windows)
+   * - throughput at two lanes
+     - 39.0 cycles a product
+     - 38.81
+   * - message interval at two lanes, START_SPACING 260,000
+     - about 270,000 cycles
+     - 272,816 cycles, 194.8 us (grade-function-1)
+   * - lines and branches covered
+     - 90%
+     - 100%, 99.4%
+   * - mutants caught, all and control
+     - 85%, 70%
+     - 100%, 90%
+   * - global-route overflow after the repair on its routes
+     - none before detailed routing
+     - 427 tracks (grade-5)
+   * - timing models against the routed block, port paths
+     - within 2 ps
+     - 0.50 ps
+
+.. image:: layout-2.1.png
+   :width: 400
+
+The picture is release 2.1's routed layout (grade-5, which full-10 and full-11 built again byte for byte).
 
 Release 2.0
 -----------

@@ -528,3 +528,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
      - 0
      -
+   * - tree-1
+     - d83e880
+     - release 2.2: the grade's flop tree by design (H-tree to 16 taps, gate copies per tile, three-level local trees, trims); skew 36.5 ps and insertion 339.6 ps at SS; own checks, island check, route check, equivalence and model check (0.74 ps) passed; hold buffers 3.56%, above release 2.1's 3.39%
+     - +21.9 (one corner)
+     - 0
+     - +9.4 at FF
+     - 237
+     - 0 router violations
+     - 24,462
