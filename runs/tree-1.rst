@@ -106,7 +106,7 @@ At SS, midway between early and late arrival, in ps. The tree stage's figures ar
     TILES extracted: flops 303.0 to 339.5 ps, skew 36.5 ps at SS
     TAPS skew 36.5 ps at SS against the goal of 40.0 ps; 0 tap drivers resized
 
-Routing added 9.2 ps to the skew, about the 10 ps that the plan kept for it. The late end is tile 1010's: its tap net reaches mids up to 40 um away over 163 um of wire with 16 loads, and the farthest mid's input edge is 64.6 ps at SS. The tree stage gives every free clock net that spans 40 um or more and drives no register the trunk's rule on M5 and M6, which takes in the taps' nets; the router left part of ``clk_tap_net_1010`` off those layers (DRT-9860 in the route check's log), the one tap net that it did not keep there.
+Routing added 9.2 ps to the skew, about the 10 ps that the plan kept for it. The late end is tile 1010's: its tap net reaches mids up to 40 um away over 163 um of wire with 16 loads, and the farthest mid's input edge is 64.6 ps at SS. The tree stage gives every free clock net that spans 40 um or more and drives no register the trunk's rule on M5 and M6, which takes in the taps' nets; the router left part of ``clk_tap_net_1010`` off those layers, as a warning in the route check's log says (``tools/README.rst``), the one tap net that it did not keep there.
 
 The skew trace (``make grade-trace``, as skew-1 read release 2.1) on the final layout:
 
@@ -210,4 +210,4 @@ The clock check holds the grade to 40 ps of skew and 342.1 ps of insertion from 
 
 On an earlier routed layout of attempt 2, whose tap drivers the trim had sized down to ``BUFx8`` on nets too long for them, it failed the clock-path slew (102.2 ps against 100 ps at ``clk_mid_1000_1/A``), which led to holding each trim to the slew at its driver's loads.
 
-The 21 nets named after the original gates' escaped names (``clk_delay_net_gen_lane\[0\]...``) are written into the extraction with other escapes, and the timers find them by their pins (STA-3499); their wires are under 2 um.
+The 21 nets named after the original gates' escaped names (``clk_delay_net_gen_lane\[0\]...``) are written into the extraction with other escapes, and the timer finds them by their pins, with a warning (``tools/README.rst``); their wires are under 2 um.
