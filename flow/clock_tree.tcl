@@ -349,6 +349,64 @@ proc ct_groups {part} {
   set half [expr {[llength $sorted] / 2}]
   concat [ct_groups [lrange $sorted 0 [expr {$half - 1}]]] [ct_groups [lrange $sorted $half end]]
 }
+# Where clock_gate_groups is "chain", a gate's flops in a tile are cut into runs along the scan chains instead: in chain
+# order, a run ends when it holds clock_gate_flops flops or the next flop would take its span over the limit, so that
+# consecutive flops of a chain mostly share a gate copy and their shift paths see little skew
+proc ct_chain_positions {} {
+  upvar #0 block block scan_chains chains
+  set positions {}
+  set count 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no scan_in\[$chain\]" }
+    set net [$bterm getNet]
+    set steps 0
+    while {$net ne "NULL" && [incr steps] < 100000} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SI"} {
+          dict set positions [$inst getName] [incr count]
+          set next [[$inst findITerm QN] getNet]
+        } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Q] getNet]
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $next eq "NULL"} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  if {!$count} { error "no scan chain found from scan_in" }
+  return $positions
+}
+proc ct_chain_groups {part} {
+  upvar #0 clock_gate_flops most clock_gate_span span ct_positions positions
+  set keyed [lmap flop $part {
+    set name [[[lindex $flop 2] getInst] getName]
+    list [expr {[dict exists $positions $name] ? [dict get $positions $name] : 0}] $flop
+  }]
+  set groups {}
+  set run {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set flop [lindex $item 1]
+    set trial [concat $run [list $flop]]
+    set xs [lmap f $trial { lindex $f 0 }]
+    set ys [lmap f $trial { lindex $f 1 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $run] && ([llength $run] >= $most || $extent > $span)} {
+      lappend groups $run
+      set run [list $flop]
+    } else {
+      set run $trial
+    }
+  }
+  if {[llength $run]} { lappend groups $run }
+  return $groups
+}
 # A group of fewer than clock_gate_least flops joins the nearest other group of the same gate and tile, since a gate
 # that drives one or two flops is some 20 ps faster than one that drives twenty, more than sizing can take back
 proc ct_merge_small {groups} {
@@ -403,6 +461,7 @@ set ct_tile_of {}
 dict for {path tile} $ct_tiles {
   foreach flop [dict get $tile flops] { dict set ct_tile_of [lindex $flop 2] $path }
 }
+if {[info exists clock_gate_groups] && $clock_gate_groups eq "chain"} { set ct_positions [ct_chain_positions] }
 set copies 0
 set ct_gate_count 0
 set ct_sink_count {}
@@ -415,7 +474,12 @@ foreach gate $ct_gates {
   }
   set first 1
   foreach path [lsort [dict keys $by_tile]] {
-    foreach group [ct_merge_small [ct_groups [dict get $by_tile $path]]] {
+    if {[info exists clock_gate_groups] && $clock_gate_groups eq "chain"} {
+      set groups [ct_chain_groups [dict get $by_tile $path]]
+    } else {
+      set groups [ct_groups [dict get $by_tile $path]]
+    }
+    foreach group [ct_merge_small $groups] {
       set x [ct_mean [lmap f $group { lindex $f 0 }]]
       set y [ct_mean [lmap f $group { lindex $f 1 }]]
       set master [ct_master [ct_gate_master [llength $group]]]
@@ -811,8 +875,11 @@ proc ct_delay_early {label cells stride measure} {
   set added 0
   foreach cell $cells {
     if {[ct_cell_arrival $cell $stride $measure] < $target - $step / 2.0} {
+      # Named after the cell with its hierarchy's dots and brackets made plain: an escaped name comes back from
+      # sign-off's extraction in a form that its timer cannot read
+      set plain [string map {. _ [ _ ] _ \\ {}} [$cell getName]]
       insert_buffer -buffer_cell $delay_master -load_pins [list [iterm_pin [ct_clock_input $cell]]] \
-        -location [ct_centre $cell] -buffer_name clk_delay_[$cell getName] -net_name clk_delay_net_[$cell getName]
+        -location [ct_centre $cell] -buffer_name clk_delay_$plain -net_name clk_delay_net_$plain
       incr added
     }
   }
