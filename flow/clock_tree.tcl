@@ -450,6 +450,18 @@ proc ct_merge_small {groups} {
   }
   concat $groups $kept
 }
+# The scan-enable net of the group's flop nearest a place, or NULL
+proc ct_nearest_enable {group x y} {
+  set best {}
+  foreach flop $group {
+    set net [[[[lindex $flop 2] getInst] findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    set d [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {$best eq "" || $d < [lindex $best 1]} { set best [list $net $d] }
+  }
+  if {$best eq ""} { return NULL }
+  lindex $best 0
+}
 proc ct_gate_master {count} {
   upvar #0 clock_gate_masters masters
   foreach {most master} $masters {
@@ -492,10 +504,14 @@ foreach gate $ct_gates {
       } else {
         incr copies
         set copy [odb::dbInst_create $block $master "tile_gate_${copies}_[string map {. _ [ _ ] _ \\ {}} [$gate getName]]"]
-        foreach pin {ENA SE} {
-          set net [[$gate findITerm $pin] getNet]
-          if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
-        }
+        set net [[$gate findITerm ENA] getNet]
+        if {$net ne "NULL"} { [$copy findITerm ENA] connect $net }
+        # The test enable comes from the scan-enable branch of the copy's own nearest flop, whose SE pin carries
+        # scan_en in its true sense; the gate's own branch would be strung across the die to every copy, as the
+        # scattered spare flops' once were (run grade-5), past the slew limit (run grade-6)
+        set se [ct_nearest_enable $group $x $y]
+        if {$se eq "NULL"} { set se [[$gate findITerm SE] getNet] }
+        if {$se ne "NULL"} { [$copy findITerm SE] connect $se }
         set gated [ct_net "[$copy getName]_gclk"]
         [$copy findITerm GCLK] connect $gated
       }
