@@ -1,7 +1,7 @@
 tree-1: the grade's clock tree by design (release 2.2)
 =====================================================
 
-Release 2.2 replaces the tree builder's topology of the grade's flop tree with one built from the floorplan (``flow/clock_tree.tcl``, settings in ``grade/flow/level_settings.tcl``). This run records the path analysis that chose the split lines, the attempts at the local trees, and the layout of commit d83e880 (views and pictures in cce000a), built in the working build folder with eight threads and then by ``make signoff`` from a clean checkout (run full-12), whose placement matched byte for byte.
+Release 2.2 replaces the tree builder's topology of the grade's flop tree with one built from the floorplan (``flow/clock_tree.tcl``, settings in ``grade/flow/level_settings.tcl``). This run records the path analysis that chose the split lines, the attempts at the local trees, and the layout of commit d83e880 (views and pictures in cce000a), built in the working build folder with eight threads; ``make signoff`` from a clean checkout (run full-12) built the same placed, tree-stage and routed DEFs byte for byte. Its delay nets were then renamed (commit 04f20a4, layout grade-6), with the same cells, wires and timing, and its gate copies' test enables moved (6687bf1, grade-7, the release).
 
 Paths of release 2.1
 --------------------
@@ -126,14 +126,14 @@ Against release 2.1 (skew-1), the halves and quarters of the tree now arrive wit
 Before and after
 ----------------
 
-Release 2.1's figures are full-11's sign-off and own checks; release 2.2's are this layout's own checks, flow reports and traces, and full-12's sign-off where the row says so.
+Release 2.1's figures are full-11's sign-off and own checks; the middle column is this layout's own checks, flow reports and traces. The released layout, grade-7, differs in its scan enables; its figures are in the README.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 2.1
-     - release 2.2
+     - tree-1
    * - skew among flops of ``clk`` at SS, TT, FF (own clock check)
      - 55.2, 44.8, 38.8 ps
      - 36.5, 30.6, 28.2 ps
@@ -170,16 +170,24 @@ Release 2.1's figures are full-11's sign-off and own checks; release 2.2's are t
    * - wire length
      - not recorded for grade-5
      - 1,408,422 um
-   * - clock-tree power at TT
-     - 15.5 mW
-     - full-12
 
 The overflow, 237 tracks on 226 edges (horizontal 218), lies above release 2.0's 165 tracks. ``flow/trace/congestion.py`` puts most of it in the east, in the 20 um squares at (200, 60) um (55 tracks), (200, 40) (29) and (200, 80) (20), that is between limb 5's register file and the constant memories and south of them, where congestion-3 found release 2.1's; 2.1% of it lies within 1 um of a spare island, against 6.8% of the standard cells there.
 
 Hold buffers
 ------------
 
-Hold buffers rose from 3.39% to 3.56% of the cell area, above release 2.1's figure that the issue holds as a ceiling. 9,244 of the 11,292 sit on paths into scan inputs. The chains are stitched by location and clock gate at placement, before the tree; the tree then splits each gate's flops into copies of at most 20 by tile and place, so consecutive flops of a chain now hang on different gate copies, leaves or tiles far more often than on release 2.1's copies, and the shift path between them needs a buffer where the capturing flop's clock comes later. The tree stage inserted 5,984 hold buffers (1.96%), the routed layout needed 8,414 (2.69%) and the change stage ended at 11,292 with its 8 ps margin. Not fixed in this release; the fix that this points to, not tried, is to stitch the chains again after the tree, in the order of the new gates and leaves.
+Hold buffers rose from 3.39% to 3.56% of the cell area, above release 2.1's figure that the issue holds as a ceiling. 9,244 of the 11,292 sit on paths into scan inputs. The chains are stitched by location and clock gate at placement, before the tree; the tree then splits each gate's flops into copies of at most 20 by tile and place, so consecutive flops of a chain now hang on different gate copies, leaves or tiles far more often than on release 2.1's copies, and the shift path between them needs a buffer where the capturing flop's clock comes later. The tree stage inserted 5,984 hold buffers (1.96%), the routed layout needed 8,414 (2.69%) and the change stage ended at 11,292 with its 8 ps margin. A count on the final layout of each scan input's path from the previous flop of its chain, by where the two flops' clocks part, and of the hold buffers on it:
+
+::
+
+    flops' clocks part        shift paths   hold buffers
+    same gate copy                 21,515              0
+    same leaf, other gates          1,476            126
+    same mid, other leaves          1,862            956
+    same tap, other mids            5,321          4,374
+    other tiles                     3,925          3,780
+
+Not fixed in this release. One fix was tried through the whole flow in a build folder of its own: gate copies cut into runs along the chains rather than by place (``clock_gate_groups chain``, left off). It made 4,973 gates, skew 34.5 ps and 11,199 hold buffers, so 93 fewer; fewer consecutive flops shared a gate (20,725 shift paths), since a run ends wherever a chain's next flop would stretch the gate's span. The cost lies in the shift paths between mids and between tiles, which a chain stitched by location crosses about 9,200 times; the fix that this points to, not tried, is to stitch the chains again after the tree in the order of its tiles, mids and leaves.
 
 Checks on this layout
 ---------------------
