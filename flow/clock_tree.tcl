@@ -500,6 +500,12 @@ foreach gate $ct_gates {
         $copy swapMaster $master
         set gated [[$copy findITerm GCLK] getNet]
         [$copy findITerm CLK] disconnect
+        # The gate itself moves to its group too, so it takes its group's scan-enable branch as a copy does
+        set se [ct_nearest_enable $group $x $y]
+        if {$se ne "NULL"} {
+          [$copy findITerm SE] disconnect
+          [$copy findITerm SE] connect $se
+        }
         set first 0
       } else {
         incr copies
@@ -508,7 +514,8 @@ foreach gate $ct_gates {
         if {$net ne "NULL"} { [$copy findITerm ENA] connect $net }
         # The test enable comes from the scan-enable branch of the copy's own nearest flop, whose SE pin carries
         # scan_en in its true sense; the gate's own branch would be strung across the die to every copy, as the
-        # scattered spare flops' once were (run grade-5), past the slew limit (run grade-6)
+        # scattered spare flops' once were (run grade-5), past the slew limit (run grade-6). The gate itself, moved
+        # to its first group, does the same (run grade-7).
         set se [ct_nearest_enable $group $x $y]
         if {$se eq "NULL"} { set se [[$gate findITerm SE] getNet] }
         if {$se ne "NULL"} { [$copy findITerm SE] connect $se }
