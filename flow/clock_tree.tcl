@@ -454,7 +454,9 @@ proc ct_merge_small {groups} {
 proc ct_nearest_enable {group x y} {
   set best {}
   foreach flop $group {
-    set net [[[[lindex $flop 2] getInst] findITerm SE] getNet]
+    set pin [[[lindex $flop 2] getInst] findITerm SE]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
     if {$net eq "NULL"} continue
     set d [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
     if {$best eq "" || $d < [lindex $best 1]} { set best [list $net $d] }
