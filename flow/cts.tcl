@@ -174,7 +174,13 @@ source $flow_dir/modes.tcl
 estimate_parasitics -placement
 
 # REPAIR
+# A level may cap the unbuffered wire: the flow's timer reads too little slew on long nets (tools/README.rst), so its
+# repair alone can leave them over the limit
+if {[info exists repair_max_wire_length]} {
+  repair_design -max_wire_length $repair_max_wire_length
+} else {
 repair_design
+}
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -84,3 +84,9 @@ set clock_local_skew 20
 # The change stage reads the taps again on the extracted layout and resizes tap drivers if the skew among flops at
 # SS is over this goal in ps
 set clock_skew_goal 40.0
+
+# REPAIR
+# The repair after the tree cuts every net longer than this (um): the scan-enable branches that the placement stage
+# built run up to 222 um, and with the gates' test enables on them the flow's timer read them under the 320 ps limit
+# that sign-off found them over (run grade-8)
+set repair_max_wire_length 150
