@@ -174,10 +174,10 @@ source $flow_dir/modes.tcl
 estimate_parasitics -placement
 
 # REPAIR
-# A level may cap the unbuffered wire: the flow's timer reads too little slew on long nets (tools/README.rst), so its
-# repair alone can leave them over the limit
-if {[info exists repair_max_wire_length]} {
-  repair_design -max_wire_length $repair_max_wire_length
+# A level may give the repair options of its own (repair_design_options): the flow's timer reads too little slew on
+# long nets (tools/README.rst), so its repair alone can leave them over the limit
+if {[info exists repair_design_options]} {
+  repair_design {*}$repair_design_options
 } else {
 repair_design
 }

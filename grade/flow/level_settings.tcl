@@ -86,7 +86,9 @@ set clock_local_skew 20
 set clock_skew_goal 40.0
 
 # REPAIR
-# The repair after the tree cuts every net longer than this (um): the scan-enable branches that the placement stage
-# built run up to 222 um, and with the gates' test enables on them the flow's timer read them under the 320 ps limit
-# that sign-off found them over (run grade-8)
-set repair_max_wire_length 150
+# The repair after the tree cuts every net longer than 150 um, keeps 15% of each slew limit in hand, and buffers the
+# nets of ports under case analysis too, which it otherwise leaves: scan_en is held low in the functional mode, so
+# its branches, which the placement stage built up to 222 um long, kept the gates' test enables that the tree moved
+# onto them, and the flow's timer read them under the 320 ps limit that OpenROAD's timer found them over (runs
+# grade-8 and grade-9)
+set repair_design_options {-max_wire_length 150 -slew_margin 15 -case_ports}
