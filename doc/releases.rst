@@ -119,7 +119,7 @@ Other figures of full-5: 102,488 synthesized cells, 124,370 placed cells with ta
 Release 2.1
 -----------
 
-Release 2.1 was the grade's tape-out database: the grade laid out again with 142 islands of spare cells, with the tree builder's own flop tree, at the release commit a229b56 (layout sources; later commits up to e9515d4 add records). A clean checkout of that commit rebuilds it with ``make grade-signoff``. ``make signoff`` from a clean checkout of e9515d4 (full-11) built it and judged it SIGNOFF PASS with 31 checks, the frozen table holding pins, pin order and outline to release 1.2, with the own checks, island check, route check and both equivalence proofs passing; the release run on that layout (release-6) ended in SIGNOFF PASS with nothing open. Release 2.2 replaces it, with a designed flop tree.
+Release 2.1 was the grade's tape-out database: the grade laid out again with 142 islands of spare cells, with the tree builder's own flop tree, at the release commit a229b56 (layout sources; later commits up to e9515d4 add records). A clean checkout of that commit rebuilds it with ``make grade-signoff``. ``make signoff`` from a clean checkout of e9515d4 (full-11) built it and judged it SIGNOFF PASS with 31 checks, the frozen table holding pins, pin order and outline to release 1.2, with the own checks, island check, route check and both equivalence proofs passing; the release run on that layout (release-6) ended in SIGNOFF PASS with nothing open. Release 2.2, in progress, lays the grade out again with a designed flop tree (README).
 
 .. list-table::
    :header-rows: 1
