@@ -537,3 +537,48 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 237
      - 0 router violations
      - 24,462
+   * - full-12
+     - cce000a
+     - clean checkout: make -j3 signoff built the three layouts in 13.5 minutes (the grade's byte for byte as tree-1's); the grade's sign-off could not read escaped delay-net names and the run was stopped; release checksums 0 of 6 failed on its layouts of releases 1.1 and 1.2
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-6
+     - 04f20a4
+     - tree-1's layout with plain delay-net names: sign-off passed every item it reached but electrical (14 gate-copy test-enable pins at up to 335 ps against 320 ps); own, island, route, equivalence and model checks passed
+     - +21.9 (one corner)
+     - 0
+     - +9.4 at FF
+     - 237
+     - 0 (sign-off drc passed)
+     - 24,462
+   * - grade-7
+     - 6687bf1
+     - gate copies on their flops' scan-enable branches: sign-off failed electrical (67 moved gates' own test-enable pins, up to 436 ps), stopped after LVS; model check 4.36 ps on in_valid hold at SS
+     - +21.4 (one corner)
+     - 0
+     - +9.6 at FF
+     - 185
+     - 0 router violations
+     - 24,467
+   * - grade-8
+     - 36d2e85
+     - gates' own test enables moved too; OpenROAD's timer found scan-enable pins up to 348 ps (a 222 um branch), no sign-off
+     - +15.7 (one corner)
+     - 0
+     - +8.9 at FF
+     -
+     - 0 router violations
+     -
+   * - grade-9
+     - 94aa804
+     - repair after the tree caps wire at 150 um; six scan-enable pins still up to 326 ps (scan_en held by case analysis, so the repair left its nets), no sign-off
+     - +18.0 (one corner)
+     - 0
+     - +8.9 at FF
+     -
+     - 0 router violations
+     -
