@@ -599,6 +599,30 @@ dict for {path tile} $ct_tiles {
     $path $x0 $y0 $x1 $y1 [llength [dict get $tile flops]] [dict get $ct_sink_count $path] $mx $my $tx $ty]
 }
 
+# TEST ENABLES OF THE GATES
+# The gates' test-enable pins that a scan-enable branch took on go behind one buffer of their own on that branch,
+# placed among them, where clock_gate_enable_buffer names a cell: the branches run up to 220 um, and with the gates'
+# pins on them some ended over the slew limit, which the flow's timer does not see on such nets (runs grade-6 to
+# grade-10)
+if {[info exists clock_gate_enable_buffer] && $clock_gate_enable_buffer ne ""} {
+  set ct_enable_loads {}
+  foreach gate [concat {*}[dict values $ct_tile_gates]] {
+    set pin [$gate findITerm SE]
+    if {[$pin getNet] eq "NULL"} continue
+    dict lappend ct_enable_loads [[$pin getNet] getName] $pin
+  }
+  set ct_enable_buffers 0
+  dict for {name pins} $ct_enable_loads {
+    set xs [lmap pin $pins { lindex [ct_centre [$pin getInst]] 0 }]
+    set ys [lmap pin $pins { lindex [ct_centre [$pin getInst]] 1 }]
+    insert_buffer -buffer_cell $clock_gate_enable_buffer -load_pins [lmap pin $pins { iterm_pin $pin }] \
+      -location [list [ct_mean $xs] [ct_mean $ys]] -buffer_name clk_gate_enable -net_name clk_gate_enable_net
+    incr ct_enable_buffers
+  }
+  detailed_placement
+  puts "TREE gate test enables: $ct_enable_buffers buffers for the gates' pins on [dict size $ct_enable_loads] scan-enable branches"
+}
+
 # LOCAL TREES
 if {$clock_local_tree eq "builder"} {
   # The builder builds each tap's tree over that tile's sinks, and the register port's tree, in one call; the trunk

@@ -92,3 +92,5 @@ set clock_skew_goal 40.0
 # onto them, and the flow's timer read them under the 320 ps limit that OpenROAD's timer found them over (runs
 # grade-8 and grade-9)
 set repair_design_options {-max_wire_length 150 -slew_margin 15 -case_ports}
+# The gates' test-enable pins on each scan-enable branch go behind one buffer of their own (run grade-11)
+set clock_gate_enable_buffer BUFx2_ASAP7_75t_L
