@@ -582,3 +582,21 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
      - 0 router violations
      -
+   * - grade-10
+     - b8efddb
+     - repair after the tree with a 150 um cap, 15% slew margin and case-analysis port nets: sign-off SIGNOFF FAIL, 29 passed, electrical (13 scan-enable pins up to 327 ps) and record (an earlier release's figures) failed; own, island, route, equivalence and model checks passed
+     - +18.6
+     - 0
+     - +8.7 at FF
+     -
+     - 0 beyond stock
+     - 24,504
+   * - grade-11
+     - 1450f41
+     - gates' test enables behind one buffer a scan-enable branch: no slew miss by OpenROAD's timer; own checks, equivalence and model check passed; no sign-off yet
+     - +19.3 (one corner)
+     - 0
+     - +6.6 at FF
+     -
+     - 0 router violations
+     - 24,442
