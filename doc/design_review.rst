@@ -458,12 +458,12 @@ The plan's section on release 2.2 was reviewed against the requirements and the 
      - serious
      - The macro pins arrive at about 218 ps at SS in every layout, with no delay buffer on their branch, so the branch cannot come earlier, and the least macro hold at FF follows the flops' mean at about 1.1 ps per ps. A flop tree at 260 to 300 ps at the latest flop would leave a least macro hold of about -19 to +10 ps at FF.
      - The flops' mean stays at least the lead above the macro pins (about 280 ps at SS); a faster designed tree takes the difference as delay in the common run. The tree stage prints the lead at SS beside the least macro hold at FF.
-     - Tree stage's lead step (tree-1: lead 70.1 ps, least memory-input hold 12.6 ps at FF before repair, no delay needed); clock-arrival table on the routed layout (lead 88.8 to 106.4 ps at SS, least hold 37.6 ps at FF, tree-1); sign-off hold at FF (grade-7)
+     - Tree stage's lead step (tree-1: lead 70.1 ps, least memory-input hold 12.6 ps at FF before repair, no delay needed); clock-arrival table on the routed layout (lead 88.8 to 106.4 ps at SS, least hold 37.6 ps at FF, tree-1); sign-off hold at FF (grade-10: +8.7 ps, slack item passed)
    * - 41
      - serious
      - Only sibling tiles share the trunk to its last level. Paths across the first split share about 90 ps, so setup OCV there is 15 to 25 ps against the 13 to 16 ps first stated, with +6.5 ps of setup at SS in hand; lane, channel-read and add/subtract paths cross the splits.
      - OCV stated from each path's common point. Release 2.1's worst setup paths at SS and hold paths at FF timed at their common depth in the new tree before the tiles were fixed, and the split lines chosen where the geometry and the fewest crossings allow.
-     - ``flow/trace/paths.tcl`` and ``paths.py`` on full-11's layout, the plan's tables by common depth and OCV by kind (tree-1); setup at SS +21.9 ps on the routed layout (tree-1), sign-off (grade-7)
+     - ``flow/trace/paths.tcl`` and ``paths.py`` on full-11's layout, the plan's tables by common depth and OCV by kind (tree-1); setup at SS +21.9 ps on the routed layout (tree-1), sign-off slack item (grade-10: +18.6 ps)
    * - 42
      - serious
      - The skew budget did not close: aligning tap means leaves each tile's lopsided tail, two 30 ps tiles with 18 ps tails on opposite sides give 41 ps before routing, and routing added 9.4 ps to release 2.1's first layout.

@@ -523,7 +523,7 @@ Local trees
 
 The plan gave the local trees to the tree builder, built over each tile's sinks alone. Run tree-1 built them so, with 13 settings of cluster size, cluster diameter, distance between tree cells, SLVT buffers and 16 or 32 tiles: the builder put 3 to 7 cells below a tap, with its own root buffer behind each tap and binary levels above its leaves, and the tiles' mid-ranges spread over 41 to 77 ps before any trim, with the latest flop at 335 to 413 ps on estimated wires. The local trees are therefore built by the script too, with the same depth everywhere:
 
-- Gate level: each clock gate is copied per tile and per group of at most 20 of its flops over at most 24 um (x plus y of their box), each copy at the mean place of its flops; a group of fewer than 4 flops joins the nearest group of the same gate where the span allows. Each copy takes its enable from the gate's enable net, and each gate-level clock gate, the design's own included, takes its test enable from the scan-enable branch of its group's nearest flop, whose pin carries ``scan_en`` in its true sense. On the gate's own branch, strung to every copy across the die, 14 test-enable pins exceeded the slew limit in grade-6's sign-off, and 67 of the moved gates' own in grade-7's. The placement stage's scan-enable branches run up to 222 um, which the flow's timer reads under the slew limit, so the grade's repair after the tree cuts every net longer than 150 um (grade-8, grade-9). Flops on ``clk`` itself get a pad buffer per group of at most 24, which stands in for a gate. That makes 4,713 gates (370 of the design's, 4,343 copies) and 253 pad buffers.
+- Gate level: each clock gate is copied per tile and per group of at most 20 of its flops over at most 24 um (x plus y of their box), each copy at the mean place of its flops; a group of fewer than 4 flops joins the nearest group of the same gate where the span allows. Each copy takes its enable from the gate's enable net, and each gate-level clock gate, the design's own included, takes its test enable from the scan-enable branch of its group's nearest flop, whose pin carries ``scan_en`` in its true sense. On the gate's own branch, strung to every copy across the die, 14 test-enable pins exceeded the slew limit in grade-6's sign-off, and 67 of the moved gates' own in grade-7's. The placement stage's scan-enable branches run up to 222 um, which the flow's timer reads under the slew limit, so the grade's repair after the tree cuts every net longer than 150 um and keeps 15% of each slew limit in hand (grade-8 to grade-10), and the gates' test-enable pins on each branch go behind one buffer of their own, 799 in all (grade-11). Flops on ``clk`` itself get a pad buffer per group of at most 24, which stands in for a gate. That makes 4,713 gates (370 of the design's, 4,343 copies) and 253 pad buffers.
 - Leaf level: a buffer per group of at most 8 gate-level cells over 24 um; mid level: a buffer per group of at most 6 leaves over 30 um; the tap drives the mids. Every flop is then a mid, a leaf and a gate below its tap.
 - Trim: each tile's mid-range at SS, (earliest + latest) / 2 of its flops, is brought to one target, the latest of the tiles' earliest reachable mid-ranges, by the tap driver's size and delay buffers (SLVT ``BUFx2``) ahead of it. Then, level by level, each mid and leaf buffer's flops' mean and each gate's flops' mid-range are brought to the same target by size, within the slew aim at its loads, and by delay buffers ahead of mids, leaves and gates that lie a step early. The levels are trimmed three times over and the pass with the least skew is kept. Each level is judged in a few timing updates: every cell of the level is set to each size in turn, and its own delay for that size read.
 - The change stage reads the taps again on the extracted layout and resizes tap drivers, one at a time where the skew falls most, if the skew among flops is over 40 ps (``flow/clock_taps.tcl``).
