@@ -7,7 +7,6 @@ include tb/bench.mk
 include flow/flow.mk
 include $(wildcard flow/checks/checks.mk)
 include $(sort $(wildcard tests/unit/*.mk))
-include $(wildcard eco/eco.mk)
 
 SIGNOFF_CONFIG := signoff/h2c.toml
 UNIT_BENCHES := mont-lane sequencer reg-file mod-addsub loader loader-spacing unloader reg-port

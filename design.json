@@ -44,7 +44,8 @@
       "+test=regport +seed=2",
       "+test=resets +seed=3",
       "+test=boot",
-      "+test=spacing +seed=4"
+      "+test=spacing +seed=4",
+      "+test=drops +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,8 +1,10 @@
 # THE 1.4 GHZ GRADE
-# Release 1.2's sources (the released ones with the ECO's patches) with the grade's changes on top, built and laid
-# out in a copy of their own, which keeps its own build folder. The released sources are never touched.
+# The block's sources with the grade's changes on top, built and laid out in a copy of their own, which keeps its own
+# build folder. The sources themselves are never touched.
 GRADE_DIR ?= build/grade
 GRADE_SRC := $(GRADE_DIR)/src
+GRADE_SOURCES := rtl tb tests model tools constraints flow Makefile design.json
+GRADE_SOURCE_FILES := $(shell find $(filter-out Makefile design.json,$(GRADE_SOURCES)) -type f 2>/dev/null) Makefile design.json
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_FILES := $(shell find grade/constraints grade/flow grade/rtl grade/tests -type f 2>/dev/null)
 GRADE_CONFIG := signoff/h2c1400.toml
@@ -16,7 +18,7 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_SRC) --no-print-directory THREADS=$(THREADS)
         grade-route-check grade-floorplan-check grade-island-check grade-early grade-trace grade-trunk-image
 
 # PATCHED SOURCES
-# The ECO's patches first, then the grade's, then the grade's whole files over the copy's. The pending list and the
+# The grade's patches first, then the grade's whole files over the copy's. The pending list and the
 # run table go along for the route check and the strap currents of the views. The tree is put together aside and
 # copied over the last one by content, so that a file keeps its date unless it changed and the copy's flow redoes
 # only the stages whose inputs changed. The copy's build folder lies beside it. Each call puts its tree together in a
@@ -29,14 +31,14 @@ grade-src: $(GRADE_SRC)/.patched
 # Put together on every call, so that a file taken out of the sources also leaves the copy; the copy by content
 # keeps that cheap and leaves unchanged files as they were
 .PHONY: $(GRADE_SRC)/.patched
-$(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOURCE_FILES) signoff/pending runs/signoff.csv grade/grade.mk
+$(GRADE_SRC)/.patched: $(GRADE_PATCHES) $(GRADE_FILES) $(GRADE_SOURCE_FILES) signoff/pending runs/signoff.csv grade/grade.mk
 	mkdir -p $(GRADE_DIR)/build $(GRADE_SRC)
 	stage=$$(mktemp -d $(GRADE_STAGE).XXXXXX) && \
 	mkdir -p $$stage/doc $$stage/signoff $$stage/runs && \
-	cp -r $(ECO_SOURCES) $$stage/ && \
+	cp -r $(GRADE_SOURCES) $$stage/ && \
 	cp signoff/pending $$stage/signoff/ && \
 	cp runs/signoff.csv $$stage/runs/ && \
-	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -d $$stage -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
+	for patch in $(GRADE_PATCHES); do patch -d $$stage -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
 	for file in $(patsubst grade/%,%,$(GRADE_FILES)); do \
 	  mkdir -p $$stage/$$(dirname $$file) && cp grade/$$file $$stage/$$file || exit 1; \
 	done && \
@@ -47,7 +49,7 @@ $(GRADE_SRC)/.patched: $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_FILES) $(ECO_SOUR
 	touch $@
 
 # TESTS ON THE GRADE'S RTL
-# The bench is release 1.2's, run at the grade's period
+# The bench is the block's, run at the grade's period
 GRADE_BENCH = BENCH_PERIOD=+period_ns=0.714
 
 grade-test: $(GRADE_SRC)/.patched
@@ -91,7 +93,7 @@ grade-units: $(GRADE_SRC)/.patched
 # HAND-OFF VIEWS
 # Written in the copy into build/grade/build/handoff; the abstract and the timing models are committed in grade/views
 # The copy is no repository, so its clock-arrival note is told the last commit that changed a source of the layout
-GRADE_LAYOUT_SOURCES := rtl constraints flow tools eco design.json grade/constraints grade/flow grade/rtl grade/design.json \
+GRADE_LAYOUT_SOURCES := rtl constraints flow tools design.json grade/constraints grade/flow grade/rtl grade/design.json \
   $(GRADE_PATCHES) ':(exclude)flow/trace' ':(exclude)flow/checks' ':(exclude)flow/views'
 GRADE_SOURCE_COMMIT = $(shell git log -1 --format=%h -- $(GRADE_LAYOUT_SOURCES) 2>/dev/null)
 grade-views: $(GRADE_SRC)/.patched
@@ -155,8 +157,8 @@ grade-early: $(GRADE_SRC)/.patched
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR_DIR)/2_place.def --out build/signoff-grade-early
 
 # SIGN-OFF
-# The frozen table holds the grade to release 1.2's layout, which the ECO builds
-grade-signoff: grade-views | $(ECO_PNR_DIR)/5_final.spef
+# The frozen table holds the grade to the 1.2 GHz layout
+grade-signoff: grade-views | $(PNR_DIR)/6_final.def
 	signoff run $(GRADE_CONFIG) --out build/signoff-grade; echo $$? > build/signoff-grade.status
 	failed=0; \
 	for check in grade-own-checks grade-island-check grade-route-check grade-equiv; do \

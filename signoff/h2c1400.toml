@@ -1,4 +1,4 @@
-# The 1.4 GHz grade: release 1.2's RTL in the grade's copy, laid out at 714 ps in release 1.2's outline
+# The 1.4 GHz grade: the block's RTL in the grade's copy, laid out at 714 ps in the 1.2 GHz grade's outline
 include = "signoff/h2c1400.limits.toml"
 name = "h2c1400"
 design = "grade/design.json"
@@ -9,11 +9,11 @@ synth = "build/grade/build/synth/h2c_engine.v"
 def = "build/grade/build/pnr/6_final.def"
 gds = "build/grade/build/pnr/6_final.gds"
 
-# The grade takes release 1.2's slot in the chip: its outline, pins and pin order stay those of the ECO layout
+# The grade takes the 1.2 GHz grade's slot in the chip: its outline, pins and pin order stay those of that layout
 [frozen]
-start = "build/eco/pnr/6_final.def"
+start = "build/pnr/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the grade takes the same slot and pins as release 1.2"
+reason = "the grade takes the same slot and pins as the 1.2 GHz grade"
 
 # The grade's own target beyond the specification's: hold at FF keeps 5 ps in both modes
 [[goal]]

@@ -1,21 +1,12 @@
 # RELEASE CHECKSUMS
-# make signoff holds the rebuilt netlists and final layouts of releases 1.1 and 1.2 to the sums taken at their
-# release. RELEASE_BUILD may name another folder laid out as build/, which is then checked as it stands.
+# Holds a build folder's netlists and final layouts to the sums taken at a release: make release_checksums
+# RELEASE_BUILD=folder, where the folder is laid out as build/ and holds that release's build.
 RELEASE_SUMS := signoff/releases.sha256
 RELEASE_BUILD ?= build
 # RELEASE_MATCH keeps only the listed paths that contain it
 RELEASE_MATCH ?=
 
 .PHONY: release_checksums
-
-ifeq ($(RELEASE_BUILD)$(RELEASE_MATCH),build)
-release_checksums: $(SYNTH_DIR)/h2c_engine.v $(PNR_DIR)/6_final.gds $(ECO_SRC)/build/synth/h2c_engine.v eco-finish
-endif
-
-# The two synthesized netlists alone, which CI rebuilds in about a minute each
-.PHONY: release_netlists
-release_netlists: $(SYNTH_DIR)/h2c_engine.v $(ECO_SRC)/build/synth/h2c_engine.v
-	@$(MAKE) --no-print-directory release_checksums RELEASE_MATCH=synth/h2c_engine.v
 
 # The GDS writer stamps the library and every cell with the time of writing, so a GDS is summed with those
 # stamps zeroed

@@ -1,12 +1,11 @@
 # MAKE SIGNOFF
-# The three layouts are built side by side, to the GDS of each, and the levels are then judged one after another,
-# the grade first: a sign-off run takes most of the machine's memory, so two never run together, whatever -j is
-# given. Each level runs even when one before it failed, and the release checksums close the run.
-SIGNOFF_LEVELS := grade-signoff eco-signoff h2c-signoff release_checksums
+# The two layouts are built side by side, to the GDS of each, and the levels are then judged one after another, the
+# grade first: a sign-off run takes most of the machine's memory, so two never run together, whatever -j is given.
+# Each level runs even when the one before it failed.
+SIGNOFF_LEVELS := grade-signoff h2c-signoff
 
 .PHONY: signoff signoff-layouts
-signoff-layouts: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log eco-finish \
-                 grade-finish $(ECO_SRC)/build/synth/h2c_engine.v
+signoff-layouts: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log grade-finish
 
 signoff: signoff-layouts
 	@failed=""; \

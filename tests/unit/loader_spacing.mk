@@ -1,5 +1,5 @@
 # LOADER START SPACING BENCHES
-# The spacing across core resets in two-state simulation, and the loader's four-state start in the simulator
+# The spacing across drops and core resets in two-state simulation, and the loader's four-state start in the simulator
 
 LOADER_SPACING_DIR ?= build/h-io/loader_spacing
 LOADER_SPACING_FILES := tb/models/ICGx2_ASAP7_75t_L.v rtl/clock_gate.v rtl/loader_subtract.v rtl/loader.v
@@ -15,7 +15,7 @@ $(LOADER_SPACING_DIR)/obj/Vloader_spacing_tb: tests/unit/loader_spacing_tb.sv $(
 
 unit-loader-spacing: $(LOADER_SPACING_DIR)/obj/Vloader_spacing_tb
 	./$< +verilator+rand+reset+2 +verilator+seed+1 > $(LOADER_SPACING_DIR)/run.log 2>&1; \
-	  grep -E '^(ERROR|FAIL|UNIT|control|reset)' $(LOADER_SPACING_DIR)/run.log; \
+	  grep -E '^(pass|FAIL|ERROR|UNIT|[0-9]+ cycles)' $(LOADER_SPACING_DIR)/run.log; \
 	  grep -qx 'UNIT PASS loader_spacing' $(LOADER_SPACING_DIR)/run.log
 
 # The minimum core reset is 8 cycles; +reset_cycles=1 shows the check failing

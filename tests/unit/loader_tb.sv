@@ -158,12 +158,15 @@ module loader_tb;
   integer     frame_errors = 0;
   integer     starts = 0;
 
-  // Start spacing: m_since is the cycles since beat 0 was taken, and beat 0 goes only when it
-  // has reached the spacing of the cycle before
+  // Start spacing: m_since is the cycles since this message's beat 0 and m_kept those since the
+  // beat 0 of the last kept message. Beat 0 goes only when m_kept has reached the spacing of the
+  // cycle before. A message hands its count to m_kept when its 16th beat is taken with in_last.
   localparam [19:0] SPACING_MAX = 20'hfffff;
   reg [19:0]  m_since = SPACING_MAX;
+  reg [19:0]  m_kept = SPACING_MAX;
   reg [19:0]  m_spacing_before = 20'd0;
   integer     last_first_beat = -1;
+  integer     last_kept_first_beat = -1;
   integer     first_beat_gap = -1;
 
   // Values written to each context since its last start
@@ -183,8 +186,9 @@ module loader_tb;
       m_beat = 0;
       m_frame_error = 1'b0;
       m_since = SPACING_MAX;
+      m_kept = SPACING_MAX;
     end else begin
-      expect_ready = (m_phase == M_RECEIVE && (m_beat != 0 || (run && ctx_active != 4'hf && m_since >= m_spacing_before)))
+      expect_ready = (m_phase == M_RECEIVE && (m_beat != 0 || (run && ctx_active != 4'hf && m_kept >= m_spacing_before)))
                      || m_phase == M_DISCARD;
       expect_busy = (m_phase == M_RECEIVE && m_beat != 0) || m_phase == M_REDUCE || m_phase == M_WRITE || m_phase == M_START;
       if (in_ready !== expect_ready) begin
@@ -210,6 +214,9 @@ module loader_tb;
       if (m_since != SPACING_MAX) begin
         m_since = m_since + 20'd1;
       end
+      if (m_kept != SPACING_MAX) begin
+        m_kept = m_kept + 20'd1;
+      end
       case (m_phase)
         M_RECEIVE: begin
           if (in_valid && in_ready) begin
@@ -229,6 +236,10 @@ module loader_tb;
               m_frame_error = 1'b1;
               m_phase = M_DISCARD;
             end else begin
+              if (m_beat == 15) begin
+                m_kept = m_since;
+                last_kept_first_beat = last_first_beat;
+              end
               if (m_beat % 4 == 3) begin
                 m_phase = M_REDUCE;
                 m_string = m_beat / 4;
@@ -390,25 +401,32 @@ module loader_tb;
     in_valid = 1'b0;
   endtask
 
-  // Offers one-beat frames (in_last on beat 0) back to back until count are taken, and
-  // checks the cycles between takes against gap
-  task automatic one_beat_frames(input integer count, input integer gap);
+  // Offers one-beat frames (in_last on beat 0) back to back to an idle loader until count are
+  // taken. The spacing must be steady from the cycle before the call. The first frame must go
+  // once the count from the last kept beat 0 reaches it, and because the frames are dropped,
+  // each later one must go in the cycle after the one before.
+  task automatic one_beat_frames(input integer count);
     integer taken_count;
     integer since;
+    integer expected;
+    expected = last_kept_first_beat + int'(start_spacing) - cycle;
+    expected = (expected > 0) ? expected + 1 : 1;
     in_valid = 1'b1;
     in_last = 1'b1;
     in_data = {$urandom, $urandom, $urandom, $urandom};
     taken_count = 0;
     since = 0;
-    while (taken_count < count && since <= gap + 2) begin
+    while (taken_count < count && since <= expected + 2) begin
       @(posedge clk);
       since = since + 1;
       if (in_ready) begin
-        if (taken_count > 0 && since != gap) begin
-          fail($sformatf("beat 0 taken %0d cycles after the last, spacing %0d", since, start_spacing));
+        if (since != expected) begin
+          fail($sformatf("beat 0 taken in cycle %0d %s, expected %0d, spacing %0d", since,
+                         (taken_count > 0) ? "after the last" : "of the offer", expected, start_spacing));
         end
         taken_count = taken_count + 1;
         since = 0;
+        expected = 1;
       end
       #1;
     end
@@ -441,6 +459,7 @@ module loader_tb;
   integer k;
   integer n;
   integer taken;
+  integer expected_wait;
   integer errors_seen;
   integer starts_before;
   reg [511:0] first_string;
@@ -627,28 +646,33 @@ module loader_tb;
         6: start_spacing = 20'd1000;
         default: start_spacing = 20'($urandom_range(3000, 4));
       endcase
-      one_beat_frames(4, (start_spacing > 20'd1) ? int'(start_spacing) : 1);
+      send_good(4 * k);
+      wait_idle();
+      one_beat_frames(4);
     end
     // a lower spacing written while beat 0 waits lets it go a cycle later
-    start_spacing = 20'd500;
-    take_beat_zero(4000, n);
+    start_spacing = 20'd4000;
+    send_good(0);
+    wait_idle();
     in_valid = 1'b1;
     in_last = 1'b1;
     repeat (100) next_cycle();
     if (in_ready) begin
-      fail("beat 0 not held 100 cycles into a spacing of 500");
+      fail($sformatf("beat 0 not held %0d cycles after a kept beat 0 at a spacing of 4000", cycle - last_kept_first_beat));
     end
     start_spacing = 20'd50;
     take_beat_zero(10, n);
     if (n != 1) begin
       fail($sformatf("beat 0 taken %0d cycles after the spacing fell below the time waited", n + 1));
     end
-    // a higher one holds it to the new value, counted from the last beat 0
+    // a higher one holds it to the new value, counted from the last kept beat 0
     repeat (20) next_cycle();
-    start_spacing = 20'd300;
-    take_beat_zero(400, n);
-    if (n != 300 - 21) begin
-      fail($sformatf("beat 0 waited %0d cycles after the spacing rose to 300, expected %0d", n, 300 - 21));
+    start_spacing = 20'd6000;
+    next_cycle();
+    expected_wait = last_kept_first_beat + 6000 - cycle;
+    take_beat_zero(8000, n);
+    if (n != expected_wait) begin
+      fail($sformatf("beat 0 waited %0d cycles after the spacing rose to 6000, expected %0d", n, expected_wait));
     end
     // a core reset lets the first beat 0 go at once, even at the largest spacing
     start_spacing = 20'hfffff;
@@ -657,10 +681,18 @@ module loader_tb;
     if (n != 0) begin
       fail($sformatf("first beat 0 after a reset waited %0d cycles", n));
     end
-    // and the counter saturates there, so the next one waits exactly 2^20 - 1 cycles
+    // that one is dropped and leaves the count at its maximum, so the next goes at once too
+    take_beat_zero(2, n);
+    if (n != 0) begin
+      fail($sformatf("beat 0 after a dropped one waited %0d cycles at the largest spacing", n));
+    end
+    // a kept message holds the next beat 0 for exactly 2^20 - 1 cycles
+    send_good(8);
+    expected_wait = last_kept_first_beat + 32'hfffff - cycle;
     take_beat_zero(1100000, n);
-    if (n != 32'hfffff - 1) begin
-      fail($sformatf("beat 0 waited %0d cycles at the largest spacing, expected %0d", n + 1, 32'hfffff));
+    if (n != expected_wait) begin
+      fail($sformatf("beat 0 taken %0d cycles after the kept one at the largest spacing, expected %0d",
+                     cycle - 1 - last_kept_first_beat, 32'hfffff));
     end
     start_spacing = (seed == 1) ? 20'd0 : 20'($urandom_range(2500, 1));
     end_test();
