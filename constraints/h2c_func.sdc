@@ -66,6 +66,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # No hold check on the asynchronous register-port reset
 set_false_path -hold -from [get_ports reg_rst_n]
+# reg_rst_n also masks the request where it enters the core's request synchronizer, which one core period bounds
+set_max_delay 833 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_cells u_reg_port.u_req_sync.stage1*]
 
 # CLOCK CROSSINGS
 # The registered request reaches the core through a two-stage synchronizer, and the registered address, data and write flag are read only after the synchronized request, so they are bounded by one core period instead of being timed against unrelated edges

@@ -80,6 +80,7 @@ module h2c_engine #(
   ) u_reg_port (
     .reg_clk       (reg_clk),
     .reg_rst       (reg_rst),
+    .reg_rst_n     (reg_rst_n),
     .clk           (clk),
     .rst           (rst),
     .reg_req       (reg_req),

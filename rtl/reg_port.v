@@ -4,6 +4,7 @@ module reg_port #(
 ) (
   input  wire             reg_clk,
   input  wire             reg_rst,
+  input  wire             reg_rst_n,    // the pin, before its synchronizer
   input  wire             clk,
   input  wire             rst,
 
@@ -67,11 +68,13 @@ module reg_port #(
   wire [31:0] core_rdata;
 
   // The core reset leaves the request synchronizer and the acknowledge alone, so that an
-  // acknowledged access completes through it
+  // acknowledged access completes through it. The port reset pin masks the request as soon as
+  // it falls, because port_req follows reg_req until the reset has passed its synchronizer, and
+  // a core that leaves reset in that time would perform an access that the port has abandoned.
   sync_2ff u_req_sync (
     .clk (clk),
     .rst (1'b0),
-    .d   (port_req),
+    .d   (port_req & reg_rst_n),
     .q   (req_synced)
   );
 

@@ -25,6 +25,7 @@ module seq_context #(
   input  wire        lane_free,       // a lane lends its credit
   input  wire        addsub_free,     // the write port is not held back
   input  wire        out_free,        // unloader credit held and this context heads the order
+  input  wire        order_head,      // this context heads the order
   output wire        issue_request,
   input  wire        issue_grant,
 
@@ -42,6 +43,7 @@ module seq_context #(
   output wire        issue_select,
   output wire [9:0]  issue_bit,
   output wire        issue_last,
+  output wire        issue_release,
   output wire        issue_illegal,
   output wire        issue_stack_fault,
 
@@ -199,6 +201,7 @@ module seq_context #(
   reg        fetch_pending;
   reg        flag_busy;
   reg        hazard_free;   // sources and destination of the held instruction have no write pending
+  reg        placed;        // the message still holds its place in the output order
   reg [9:0]  pc;
   reg [7:0]  flags;
   reg [9:0]  counter0;
@@ -231,7 +234,7 @@ module seq_context #(
     | (instr_bit & addsub_free & flag_ready)
     | ((instr_brf | instr_fop) & flag_ready)
     | (instr_out & hazard_free & out_free)
-    | (instr_done & scoreboard_empty & flag_ready)
+    | (instr_done & scoreboard_empty & flag_ready & (~placed | order_head))
     | instr_jmp | instr_loop | instr_ldc | instr_call | instr_ret | instr_illegal);
 
   // ISSUE WORD
@@ -251,6 +254,7 @@ module seq_context #(
   assign issue_select = instr_cmov & condition;
   assign issue_bit = instr_bit ? counter : 10'd0;
   assign issue_last = instr_out & instr_neg;
+  assign issue_release = instr_done & placed;
   assign issue_illegal = instr_illegal;
   assign issue_stack_fault = (instr_call & stack_full) | (instr_ret & stack_empty);
 
@@ -314,6 +318,7 @@ module seq_context #(
   always @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      placed <= 1'b0;
       stopped <= 1'b0;
       instr_valid <= 1'b0;
       fetch_pending <= 1'b0;
@@ -325,6 +330,7 @@ module seq_context #(
       depth <= 3'd0;
     end else if (start) begin
       active <= 1'b1;
+      placed <= 1'b1;
       stopped <= 1'b0;
       instr_valid <= 1'b0;
       fetch_pending <= 1'b0;
@@ -350,6 +356,7 @@ module seq_context #(
         pc <= pc_next;
         if (instr_canon || instr_bit) flag_busy <= 1'b1;
         if (instr_done) active <= 1'b0;
+        if (instr_done || issue_last) placed <= 1'b0;
         if (instr_illegal || issue_stack_fault) stopped <= 1'b1;
         if (instr_call && !stack_full) depth <= depth + 3'd1;
         if (instr_ret && !stack_empty) depth <= depth - 3'd1;

@@ -145,6 +145,7 @@ module sequencer #(
   wire [3:0] issue_b_const;
   wire [3:0] issue_select;
   wire [3:0] issue_last;
+  wire [3:0] issue_release;
   wire [3:0] issue_illegal;
   wire [3:0] issue_stack_fault;
   wire [5:0] issue_a [0:3];
@@ -181,6 +182,7 @@ module sequencer #(
         .lane_free         (lane_free),
         .addsub_free       (addsub_free),
         .out_free          (out_credit && order_head_valid && order_head_ctx == index),
+        .order_head        (order_head_valid && order_head_ctx == index),
         .issue_request     (issue_request[index]),
         .issue_grant       (issue_grant[index]),
         .issue_read        (issue_read[index]),
@@ -197,6 +199,7 @@ module sequencer #(
         .issue_select      (issue_select[index]),
         .issue_bit         (issue_bit[index]),
         .issue_last        (issue_last[index]),
+        .issue_release     (issue_release[index]),
         .issue_illegal     (issue_illegal[index]),
         .issue_stack_fault (issue_stack_fault[index]),
         .active            (ctx_active[index]),
@@ -218,6 +221,7 @@ module sequencer #(
   wire       pick_mul = |(issue_grant & issue_mul);
   wire       pick_addsub = |(issue_grant & issue_addsub);
   wire       pick_out = |(issue_grant & issue_out);
+  wire       pick_release = |(issue_grant & issue_release);   // a DONE that ends a message without its last OUT
   wire [1:0] pick_ctx = {issue_grant[3] | issue_grant[2], issue_grant[3] | issue_grant[1]};
 
   // Only the fields of a read reach the issue register, so it holds zeros between reads
@@ -291,7 +295,7 @@ module sequencer #(
       read_b_const <= pick_b_const;
       read_b <= pick_b;
       read_tag <= pick_tag;
-      order_pop <= pick_out & pick_last;
+      order_pop <= (pick_out & pick_last) | pick_release;
       illegal_error <= |(issue_grant & issue_illegal);
       stack_error <= |(issue_grant & issue_stack_fault);
     end

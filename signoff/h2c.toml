@@ -68,9 +68,9 @@ reason = "the core reset is asserted asynchronously and released through its own
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset.u_sync.stage1"]
+to = ["u_reg_reset.u_sync.stage1", "u_reg_port.u_req_sync.stage1"]
 modes = ["func"]
-reason = "the register-port reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "the register-port reset enters the port through its own two-stage synchronizer, and masks the request where it enters the core's"
 
 [[crossing]]
 scheme = "qualified"

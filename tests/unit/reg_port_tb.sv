@@ -93,6 +93,7 @@ module reg_port_tb #(
   ) dut (
     .reg_clk        (reg_clk),
     .reg_rst        (reg_rst),
+    .reg_rst_n      (reg_rst_n),
     .clk            (clk),
     .rst            (rst),
     .reg_req        (reg_req),
