@@ -45,7 +45,9 @@
       "+test=resets +seed=3",
       "+test=boot",
       "+test=spacing +seed=4",
-      "+test=drops +seed=5"
+      "+test=drops +seed=5",
+      "+test=point_order +seed=6",
+      "+test=both_resets +seed=7"
     ],
     "timescale": "1ns/1ps"
   },
