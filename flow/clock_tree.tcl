@@ -844,7 +844,11 @@ dict for {path tap} $clock_tap_insts {
   }
   $tap swapMaster [ct_master [lindex $best 0]]
 }
-if {$ct_delays} { detailed_placement }
+# A tap driver that grew in place can overlap its neighbour, and the placer moves no fixed cell, so the trunk's cells
+# are legalized with the delay buffers and fixed again
+foreach name [dict keys $ct_cells] { [lindex [dict get $ct_cells $name] 0] setPlacementStatus PLACED }
+detailed_placement
+foreach name [dict keys $ct_cells] { [lindex [dict get $ct_cells $name] 0] setPlacementStatus FIRM }
 estimate_parasitics -placement
 puts "TRIM $ct_delays delay buffers ahead of tap drivers"
 ct_report_tiles taps
