@@ -63,7 +63,7 @@ First review
    * - 10
      - minor
      - A tree built to 60 ps of slew at typical runs near 90 ps at SS, over a clock-path limit set for every corner.
-     - Tree built to about 85 ps at SS, and an own script reads the clock slew at every pin, corner and mode.
+     - Tree built to 75 ps at SS, and an own script reads the clock slew at every pin, corner and mode.
      - Clock-slew check on the final layout
    * - 11
      - minor

@@ -153,7 +153,7 @@ In functional mode ``scan_en`` and ``test_mode`` must be 0. The scan chains are 
 Input stream
 ------------
 
-A beat is taken in a cycle in which ``in_valid`` and ``in_ready`` are both high. A message is exactly 16 beats, the last marked by ``in_last``. Beats 4s to 4s+3 carry string s (s = 0 to 3) of the 256 uniform bytes that expand_message_xmd gives for the message (RFC 9380, section 5.3). Each string is read as a 512-bit big-endian integer: byte 16k of the string goes in ``in_data[127:120]`` of beat k of the string, so beat 0 of a string holds its most significant 128 bits. Strings 0 and 1 give u0 = (e0, e1), strings 2 and 3 give u1.
+A beat is taken in a cycle in which ``in_valid`` and ``in_ready`` are both high. Once ``in_valid`` is high it stays high, and ``in_data`` and ``in_last`` stay still, until the beat is taken. A message is exactly 16 beats, the last marked by ``in_last``. Beats 4s to 4s+3 carry string s (s = 0 to 3) of the 256 uniform bytes that expand_message_xmd gives for the message (RFC 9380, section 5.3). Each string is read as a 512-bit big-endian integer: byte 16k of the string goes in ``in_data[127:120]`` of beat k of the string, so beat 0 of a string holds its most significant 128 bits. Strings 0 and 1 give u0 = (e0, e1), strings 2 and 3 give u1.
 
 The loader counts beats from 0 after a core reset and after every beat with ``in_last``. The framing rules are:
 
@@ -163,7 +163,7 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 
 A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. A dropped message never holds the next one (see Start spacing).
 
-``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four: after the fourth beat of a string, unless an early ``in_last`` on it drops the message, ``in_ready`` is low for the 512 cycles in which the string is reduced mod p and the cycles until its result is written. Discarded beats after a missing ``in_last`` are taken at one a cycle.
+``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four and reduces each string mod p in 512 cycles. If the fourth beat of a string is taken in cycle t, and no early ``in_last`` on it drops the message, ``in_ready`` is low from t + 1, and the next beat of the message is taken from t + 514, at most 11 cycles later at two lanes while the write port serves add/subtract and lane results first (see Where requests meet). After the last string the context starts in that cycle instead, and beat 0 of the next message can be taken from the cycle after. Between reductions ``in_ready`` stays high, so each later beat of a message is taken in the cycle in which it is offered. Discarded beats after a missing ``in_last`` are taken at one a cycle.
 
 Start spacing
 ~~~~~~~~~~~~~
@@ -174,9 +174,9 @@ Between core resets, the loader takes the first beat of a message at least START
 - Only the beat 0 of a kept message counts as t0. A message dropped for its framing leaves the count running from the last kept message's beat 0, as if its beats had never come. Discarded beats after a missing ``in_last`` do not count either. The loader takes over the kept message's count within two cycles of its 16th beat, while its last string is still being reduced, so no beat 0 can see the change before it is complete.
 - The count has 20 bits and saturates at 2^20 - 1. A core reset sets it to that maximum, so the first beat 0 after a core reset is never held by the spacing. After a core reset in mid-message, the old message's tail is taken as a new message once run is set again and a context is free, never held by the spacing, and is dropped at its ``in_last`` with the framing error bit set. The first whole message after it is not held either. A register-port reset leaves the count alone.
 - S = 0 and S = 1 hold nothing. A write to START_SPACING changes no count. The core performs the write in one ``clk`` cycle after ``reg_req`` rises and before ``reg_ack`` rises, and the new value applies to a beat 0 that is already waiting from the second cycle after that: a value below the count lets it go, and a higher value holds it until the count reaches the new value. Between ``reg_req`` rising and ``reg_ack`` rising, a waiting beat 0 may be governed by either value. From ``reg_ack`` rising, the new value governs.
-- A beat 0 that waits is held by the same count whether its message will be kept or dropped, since the loader cannot know until the last beat. A message is dropped in the cycle in which the beat with ``in_last`` that ends it is taken: the early beat itself, or after a missing ``in_last`` the last discarded beat. A drop in cycle t changes nothing in cycle t + 1, so the next beat 0 may be taken in cycle t + 1 if c(t + 1) >= S. A message dropped at its beat 0 (a beat 0 with ``in_last``) is taken once c >= S, and the next beat 0 then waits no further unless START_SPACING is raised meanwhile.
+- A beat 0 that waits is held by the same count whether its message will be kept or dropped, since the loader cannot know until the last beat. A message is dropped in the cycle in which its early beat with ``in_last``, or its 16th beat without it, is taken. A drop in cycle t changes nothing in cycle t + 1, so after an early ``in_last`` the next beat 0 may be taken in cycle t + 1 if c(t + 1) >= S. After a missing ``in_last`` the next beat 0 may be taken in the cycle after the last discarded beat. A message dropped at its beat 0 (a beat 0 with ``in_last``) is taken once c >= S, and the next beat 0 then waits no further unless START_SPACING is raised meanwhile.
 
-With whole messages waiting and every other condition met, each beat 0 is therefore taken max(S, L) cycles after the previous one, where L is the loader's own time for a message (about 2,070 cycles). After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed.
+With whole messages waiting and every other condition met, each beat 0 is therefore taken max(S, L) cycles after the previous one, where L is the loader's own time for a message (2,069 cycles when the write port never makes the loader wait). After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed.
 
 Release 1.1 counted every beat 0, that of a dropped message too, so a dropped message held the next one for a further spacing. Release 1.2 counts only kept messages, as above.
 
@@ -190,7 +190,7 @@ A point is exactly 12 beats, the last marked by ``out_last``. The beats carry x0
 Register port
 -------------
 
-The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, keeps them still until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` has fallen. The host must not raise ``reg_req`` again until ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. Every access is acknowledged, including those to unused addresses, which read 0 and ignore writes. An access takes about 4 ``reg_clk`` cycles and 6 ``clk`` cycles from ``reg_req`` to ``reg_ack``.
+The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``, keeps them still until ``reg_ack`` is high, then lowers ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` has fallen. The host must not raise ``reg_req`` again until ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. Every access is acknowledged, including those to unused addresses, which read 0 and ignore writes. Bits that the table does not list read 0, and writes to them are ignored. ``reg_ack`` rises at the third ``reg_clk`` edge after the edge that first samples ``reg_req`` high, or at the fourth when the crossing or a synchronizer stage is late, and falls in the same way after ``reg_req`` is sampled low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -206,11 +206,11 @@ The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr`
    * - 0x0001
      - STATUS
      - read
-     - [3:0] context active (running or stopped), [7:4] context stopped, [8] loader busy with a message, [9] unloader busy with a point
+     - [3:0] context active (running or stopped), [7:4] context stopped, [8] loader busy with a message, [9] the unloader holds a value that is not yet sent
    * - 0x0002
      - ERROR
      - read, write 1 to clear
-     - [0] framing error on the input stream, [1] microcode or constant write refused, [2] undefined operation, [3] return stack error. Sticky.
+     - [0] framing error on the input stream, [1] microcode or constant write refused, [2] undefined operation, [3] return stack error. Sticky. An error in the cycle of a write that clears its bit leaves the bit set.
    * - 0x0003
      - ID
      - read
@@ -218,11 +218,11 @@ The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr`
    * - 0x0004
      - MSG_IN
      - read
-     - [15:0] messages started since the core reset, wrapping
+     - [15:0] messages kept (contexts started) since the core reset, wrapping
    * - 0x0005
      - MSG_OUT
      - read
-     - [15:0] points sent since the core reset, wrapping
+     - [15:0] points whose last beat has been taken since the core reset, wrapping
    * - 0x0006
      - CYCLES
      - read
@@ -242,7 +242,7 @@ The port uses a four-phase handshake on ``reg_clk``. The host drives ``reg_addr`
    * - 0x000A
      - START_SPACING
      - read/write
-     - [19:0] least number of ``clk`` cycles from the first beat of a kept message to the next first beat (see Start spacing), 0 for none. Bits 31 to 20 read 0. Cleared by a core reset.
+     - [19:0] least number of ``clk`` cycles from the first beat of a kept message to the next first beat (see Start spacing), 0 for none. Cleared by a core reset.
    * - 0x1000 + 2i
      - UCODE_LO
      - write
@@ -292,7 +292,7 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
 
 While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. An access that was already acknowledged completes normally, and an access that was waiting is acknowledged after the core leaves reset. A core reset abandons every message in the loader and the contexts and the point in the unloader, without an error bit. The memories keep their contents, so software writes START_SPACING and sets run again.
 
-While the register port is in reset, ``reg_ack`` is low and no access starts. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done.
+While the register port is in reset, ``reg_ack`` is low and no access starts. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done. A request that is still high when the port reset ends starts an access then.
 
 Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge.
 
@@ -307,7 +307,7 @@ Where requests meet
      - outcome
    * - register-file write port
      - add/subtract result, lane results, loader result
-     - the add/subtract result is written first, then lane 0, lane 1, lane 2, then the loader. A waiting lane or loader write holds back the issue of add/subtract operations until it is written, so it waits at most the add/subtract pipeline's depth.
+     - the add/subtract result is written first, then lane 0, lane 1, lane 2, then the loader. A waiting lane or loader write holds back the issue of add/subtract operations until it is written. The loader's write waits for the add/subtract results already issued and then for the lanes' results, at most 11 cycles at two lanes (8 at one lane, 13 at three).
    * - issue slot
      - the four contexts
      - at most one microinstruction a cycle, taken round-robin from the contexts whose next instruction can go
@@ -320,6 +320,9 @@ Where requests meet
    * - start-spacing count
      - a dropped message, a kept message's 16th beat and a waiting beat 0
      - a kept message moves the count to the cycles since its beat 0, a dropped one leaves it running, and a waiting beat 0 compares against the count of its own cycle, so a beat 0 may follow a drop in the next cycle
+   * - ERROR bit
+     - an error and a write that clears the bit, in one cycle
+     - the bit stays set (see Registers)
    * - microcode and constant memories
      - register-port writes against fetches and reads
      - writes are refused while any message is in the block (see above), so they never meet a fetch
@@ -386,16 +389,16 @@ Bits 24 to 20 are unused and should be 0.
      - r[dst] = A - B + 2p, reduced by 2p once if it is 2p or more
    * - 0x04
      - CANON
-     - r[dst] = A - p if A is p or more, else A; flag f0 = (result is 0), flag f1 = bit 0 of the result
+     - r[dst] = A - p if A is p or more, else A; flag f0 = (result is 0), flag f1 = bit 0 of the result. Flags f0 and f1 must differ.
    * - 0x05
      - CMOV
      - r[dst] = B if (flag f0 xor neg) is 1, else A
    * - 0x06
      - BIT
-     - flag f0 = bit n[7:0] of constant b + n[9:8], where n is counter k
+     - flag f0 = bit n[7:0] of constant b + n[9:8], where n is counter k. The bconst bit is ignored, and b + n[9:8] must be below 128.
    * - 0x07
      - OUT
-     - send A to the unloader as three beats; neg = 1 marks the last value of the point
+     - send A to the unloader as three beats; neg = 1 marks the last value of the point. A message's program sends at most one point.
    * - 0x08
      - DONE
      - the context becomes idle once all of its writes are done
@@ -421,4 +424,4 @@ Bits 24 to 20 are unused and should be 0.
      - FOP
      - flag f0 = f1 and f2 (fn = 0), f1 or f2 (1), f1 xor f2 (2), f1 and not f2 (3)
 
-Any other op, RET with an empty stack and CALL with a full one (four entries) stop the context and set ERROR[2] or ERROR[3]. A stopped context stays active and keeps its place in the output order, so the block must be reset. A context starts at address 0 with its eight flags, two 10-bit counters and return stack cleared, and with the message's four reduced strings, each in [0, p), in r0 to r3. Its other registers hold what an earlier message left. MUL, ADD, SUB and CMOV take inputs in [0, 2p), and CANON and BIT are the only ways to make flags from values. Values in Montgomery form enter by a MUL with R^2 mod p and leave by a MUL with 1 and a CANON, as the microprogram does before every parity test and every OUT.
+Any other op, RET with an empty stack and CALL with a full one (four entries) stop the context and set ERROR[2] or ERROR[3]. A stopped context stays active and keeps its place in the output order, so the block must be reset. A program must not run past word 1023. A context starts at address 0 with its eight flags, two 10-bit counters and return stack cleared, and with the message's four reduced strings, each in [0, p), in r0 to r3. Its other registers hold what an earlier message left. MUL, ADD, SUB and CMOV take inputs in [0, 2p), and CANON and BIT are the only ways to make flags from values. Values in Montgomery form enter by a MUL with R^2 mod p and leave by a MUL with 1 and a CANON, as the microprogram does before every parity test and every OUT.

@@ -188,7 +188,7 @@ A second change, for release 1.2, counts the spacing from the last kept message 
 Clock tree
 ----------
 
-``clk`` enters at the south centre. The tree is built to a clock slew of about 85 ps at SS, which keeps the clock pins under 60 ps at typical. Clock gates (``clock_gate``, test enable from ``scan_en``) gate every slot register, digit register, staging and result register, and each unit's pipeline while idle. The wrapper opens the gate during reset so that a synchronous reset reaches the registers behind it.
+``clk`` enters at the south centre. The tree is built to a clock slew of 75 ps at SS, which keeps the clock pins under 60 ps at typical. Clock gates (``clock_gate``, test enable from ``scan_en``) gate every slot register, digit register, staging and result register, and each unit's pipeline while idle. The wrapper opens the gate during reset so that a synchronous reset reaches the registers behind it.
 
 The 58 macro clock pins (48 on the register file, 10 on the other memories) are scheduled deliberately. Each is taken off the tree early, so that it arrives about 60 ps before the flops that launch its address and write data. The macros need 50 ps of input hold at every corner. With the offset, the hold check at SS reads clock-to-output plus wire against 50 + 8 - 60 = -2 ps. At FF the whole tree is faster and the offset shrinks with it (45 to 60 ps in release 1.2's clock-arrival table), so there the LVT launching flop's clock-to-output and the wire must cover the rest, which they do with no hold buffers on the 146 inputs of each register-file macro. The read path gains the same 60 ps: 218 ps clock-to-output plus about 90 ps of wire and multiplexer into the capture register, against 808 ps. The cost falls on setup into the macros, which is short because the launching registers sit in the channel.
 
