@@ -272,7 +272,7 @@ After a core reset the run bit is clear, and no message is accepted, so software
 Resets
 ------
 
-Each reset is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so every register of a domain enters and leaves reset on the same clock edge. With ``test_mode`` high the synchronizers are bypassed.
+Each reset is taken into its own clock domain through a two-stage synchronizer, for assertion and release alike, so every register of a domain enters and leaves reset on the same clock edge. The exception is the register-port request, which the ``reg_rst_n`` pin itself masks where the request enters the core's synchronizer. With ``test_mode`` high the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -292,9 +292,9 @@ Each reset is taken into its own clock domain through a two-stage synchronizer, 
 
 While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. An access that was already acknowledged completes normally, and an access that was waiting is acknowledged after the core leaves reset. A core reset abandons every message in the loader and the contexts and the point in the unloader, without an error bit. The memories keep their contents, so software writes START_SPACING and sets run again.
 
-While the register port is in reset, ``reg_ack`` is low and no access starts. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A port reset in mid-access abandons that access on the port side. A write that the core had already performed stays done. A request that is still high when the port reset ends starts an access then.
+While the register port is in reset, ``reg_ack`` is low and no access starts. Because of the pin's mask on the request, the core starts no access from two ``clk`` cycles after ``reg_rst_n`` falls. A port reset in mid-access abandons that access on the port side. An access that the core had already performed stays done, and one that it had not started within those two cycles never takes effect. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A request that is still high when the port reset ends starts an access then.
 
-Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge.
+Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge. An access that the port reset abandons is either performed before the core reset takes effect, and then cleared by the core reset wherever it clears the register written (microcode and constant writes stay done), or never performed.
 
 Where requests meet
 -------------------
@@ -312,8 +312,8 @@ Where requests meet
      - the four contexts
      - at most one microinstruction a cycle, taken round-robin from the contexts whose next instruction can go
    * - output order
-     - OUT of several contexts
-     - an OUT goes only when its context heads the order of message arrival and the unloader has room, so points leave in arrival order
+     - OUT and DONE of several contexts
+     - a context holds its message's place in the order of message arrival from its start until its last OUT issues, or, when its program reaches DONE without a last OUT, until that DONE issues. An OUT goes only when its context heads the order and the unloader has room, and such a DONE only when its context heads the order. Points therefore leave in arrival order, and a context whose DONE waits stays active (STATUS[3:0]) until the messages ahead of it have given up their places.
    * - start spacing
      - a START_SPACING write and a waiting beat 0
      - the compare in a cycle uses the value of the cycle before, so the new value governs the waiting beat 0 from the second cycle after the write is performed
@@ -401,7 +401,7 @@ Bits 24 to 20 are unused and should be 0.
      - send A to the unloader as three beats; neg = 1 marks the last value of the point. A message's program sends at most one point.
    * - 0x08
      - DONE
-     - the context becomes idle once all of its writes are done
+     - the context becomes idle once all of its writes are done. While the context holds its place in the output order, DONE also waits until the context heads it (see Where requests meet).
    * - 0x10
      - JMP
      - pc = target

@@ -44,7 +44,7 @@ Units and hierarchy
      - ``unloader``
      - 384-bit output buffer, message order queue, beat sender
 
-Every wrapper ``sram_*`` holds its macro as ``u_macro``. The clock gate wrapper ``clock_gate`` holds an ICG cell as ``u_icg``, and ``sync_2ff`` holds the two synchronizer flops. Inside the core, resets are active high and synchronous (``rst`` for ``clk``, ``reg_rst`` for ``reg_clk``). Module ports use whole words, and shared widths and codes are given once in ``rtl/h2c_defs.vh``.
+Every wrapper ``sram_*`` holds its macro as ``u_macro``. The clock gate wrapper ``clock_gate`` holds an ICG cell as ``u_icg``, and ``sync_2ff`` holds the two synchronizer flops. Inside the core, resets are active high and synchronous (``rst`` for ``clk``, ``reg_rst`` for ``reg_clk``). The ``reg_rst_n`` pin also masks the register-port request ahead of the core's synchronizer (see Register port). Module ports use whole words, and shared widths and codes are given once in ``rtl/h2c_defs.vh``.
 
 Core pipeline
 -------------
@@ -115,16 +115,16 @@ The write port takes, in order of priority: the add/subtract units (never both i
 Sequencer
 ---------
 
-Each context has a PC, a fetched-instruction register with a valid bit, eight flags, two 10-bit counters, a four-entry return stack, a 64-bit scoreboard, a flag busy bit and a stopped bit. The microcode is four ``fakeram_256x64`` macros, bank pc[9:8], word pc[7:0]. One fetch a cycle is taken round-robin from contexts whose instruction register is empty. A context issues when its instruction can go:
+Each context has a PC, a fetched-instruction register with a valid bit, eight flags, two 10-bit counters, a four-entry return stack, a 64-bit scoreboard, a flag busy bit, a stopped bit and a placed bit, set at start, which marks that the message still holds its place in the output order. The microcode is four ``fakeram_256x64`` macros, bank pc[9:8], word pc[7:0]. One fetch a cycle is taken round-robin from contexts whose instruction register is empty. A context issues when its instruction can go:
 
 - MUL: sources and destination not busy, and a lane with its credit (the lowest such lane is taken).
 - ADD, SUB, CANON, CMOV: sources and destination not busy, ``write_wait`` low, and for CANON and CMOV the flag busy bit clear. The unit alternates between the two add/subtract units.
 - BIT, BRF, FOP: the flag busy bit clear.
 - OUT: source not busy, the context heads the output order, and the unloader credit is held.
-- DONE: scoreboard empty and flag busy bit clear.
+- DONE: scoreboard empty, flag busy bit clear, and, while the placed bit is set, the context heads the output order.
 - JMP, LOOP, LDC, CALL, RET: always.
 
-Every instruction takes the issue slot for one cycle, control operations included, and the context then fetches its next instruction. The issue slot takes one instruction a cycle, round-robin from the contexts that can go, so a waiting instruction never blocks another context. MUL, ADD, SUB, CANON and CMOV set the destination's busy bit at issue, and CANON and BIT set the flag busy bit. Each lane lends one credit (its staging register), taken at issue and returned by the lane's ``take`` pulse when the staging register moves into a slot. The unloader lends one credit, returned by its ``take`` pulse when its buffer is free. OUT with last set pops the output order at issue.
+Every instruction takes the issue slot for one cycle, control operations included, and the context then fetches its next instruction. The issue slot takes one instruction a cycle, round-robin from the contexts that can go, so a waiting instruction never blocks another context. MUL, ADD, SUB, CANON and CMOV set the destination's busy bit at issue, and CANON and BIT set the flag busy bit. Each lane lends one credit (its staging register), taken at issue and returned by the lane's ``take`` pulse when the staging register moves into a slot. The unloader lends one credit, returned by its ``take`` pulse when its buffer is free. OUT with last set pops the output order at issue and clears the placed bit. A DONE with the placed bit set pops it in the same way, so a message whose program ends without a last OUT gives up its place once it heads the order.
 
 Montgomery lane
 ---------------
@@ -154,12 +154,12 @@ Release 1.1 had the message count alone, so a dropped message's beat 0 held the 
 Unloader
 --------
 
-The unloader holds one 384-bit buffer and the output order, a four-entry queue of contexts in message order. An OUT's operand fills the buffer, which is sent as three beats, most significant first, with ``out_last`` on the third beat when the OUT had last set. The credit returns when the third beat is taken.
+The unloader holds one 384-bit buffer and the output order, a four-entry queue of contexts in message order, which the loader's ``start`` appends to and the sequencer pops. An OUT's operand fills the buffer, which is sent as three beats, most significant first, with ``out_last`` on the third beat when the OUT had last set. The credit returns when the third beat is taken.
 
 Register port
 -------------
 
-The inputs are registered by ``reg_clk`` flops at the port. Address, data and ``reg_we`` are loaded when ``reg_req`` rises and stay still while it is high. Only the registered request and the core's acknowledge cross, each through ``sync_2ff``. The core performs the access on the rising edge of its synchronized request, and raises its acknowledge with it. During a core reset the acknowledge may fall but not rise. ``reg_rdata`` is a ``reg_clk`` register loaded one cycle after the synchronized acknowledge rises, and ``reg_ack`` rises with it.
+The inputs are registered by ``reg_clk`` flops at the port. Address, data and ``reg_we`` are loaded when ``reg_req`` rises and stay still while it is high. Only the registered request, masked by the ``reg_rst_n`` pin, and the core's acknowledge cross, each through ``sync_2ff``. The pin masks the request because the port reset clears the registered request only after its own synchronizer, two ``reg_clk`` edges later, and a core leaving reset in that time would perform an access that the port has abandoned. With the mask the core starts no access later than two ``clk`` cycles after ``reg_rst_n`` falls. The core performs the access on the rising edge of its synchronized request, and raises its acknowledge with it. During a core reset the acknowledge may fall but not rise. ``reg_rdata`` is a ``reg_clk`` register loaded one cycle after the synchronized acknowledge rises, and ``reg_ack`` rises with it.
 
 Floorplan
 ---------
