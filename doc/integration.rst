@@ -42,20 +42,20 @@ Beside them it leaves the logs of its sessions (``views.log``, ``timing_model_sl
 
 The netlist is the routed one without fill, decap and tap cells, which carry no logic. The kit has one set of extraction rules, so the one SPEF file serves SS, TT and FF. The constraints are written flat from the layout for each mode, with the port budgets referred to the register that the budgets name (see below).
 
-Release 1.2
-~~~~~~~~~~~
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
 
-Release 1.2 is an ECO on the layout of release 1.1 (see the plan's RTL freeze section). Its views are written by ``make eco-views`` from the ECO layout into ``build/eco/handoff``, with the same files as above, and its abstract and timing models are committed in ``eco/views/``. For the chip it changes:
+The 1.2 GHz grade (level ``h2c``, release 1.3's candidate) is laid out from the RTL by the flow. Its views are written by ``make views`` into ``build/handoff``, and its abstract and timing models are committed in ``views/``. Against release 1.2, the chip sees:
 
-- Nothing at the pins: the outline, the pin shapes and the pin order are held to release 1.1's by sign-off's frozen check, and the abstract differs only in the blockages that the rerouted wires leave on the lower layers.
-- The timing models, by at most 0.5 ps in any table (the output transition of ``in_ready``, whose driver now has more load), although the change reads ``in_valid``, ``in_last`` and ``in_ready`` and puts 21 more sinks on the clock tree's leaves.
-- The scan chains: chains 1, 2, 3 and 5 hold 6, 5, 5 and 5 more flops, and chains 2, 3 and 5 now invert from end to end. The scan tables below and the scan description follow the ECO layout.
-- The function, as the interface note's start spacing gives it: a dropped message or a core reset in mid-message no longer holds the next message for a spacing. The start-up sequence is the same.
+- Nothing new at the pins. The abstract has the 385 pins and the size (264.546 by 190.35 um) of release 1.2's abstract in ``eco/views/``, with the same pin shapes and order, and the pin table is unchanged.
+- New timing models, those of a new layout, which the model check holds to it.
+- Scan chains stitched again by the flow, 16 chains of 2,125 to 2,126 flops (floorplan check on the placed layout).
+- Two outcomes of the function, as the interface note gives them. A message whose program ends at DONE without a last OUT gives up its place in the output order once it heads it, so the points behind it leave in order. The core starts no register access from two ``clk`` cycles after ``reg_rst_n`` falls, so an access that a port reset abandons takes effect only if the core performed it before then.
 
 Timing models
 -------------
 
-Each model is written in a session with only its own corner loaded, from the functional constraints without their driving cells, so that the fast model carries the fast clock-to-output and no port driver is counted into the arcs. The models contain the clock tree, so the chip adds no latency of its own for the block. Their setup and hold arcs already include the block's 5% OCV derate, while their clock-to-output arcs take the derate of the session that reads them, so the chip must time with the same derate. The writer leaves out exceptions with ``-through`` or ``-to``. The block has such exceptions only inside it, on the register-port crossing, so none of them touches a port path.
+Each model is written in a session with only its own corner loaded, from the functional constraints without their driving cells, so that the fast model carries the fast clock-to-output and no port driver is counted into the arcs. The models contain the clock tree, so the chip adds no latency of its own for the block. Their setup and hold arcs already include the block's 5% OCV derate, while their clock-to-output arcs take the derate of the session that reads them, so the chip must time with the same derate. The writer leaves out exceptions with ``-through`` or ``-to``. The block has such exceptions on the register-port crossing inside it, and one from a pin, the bound of one ``clk`` period from ``reg_rst_n`` to the first stage of the core's request synchronizer. That path lies inside the block and its sign-off times it. None of these exceptions touches a stream or register-port data path.
 
 ``make view_check`` holds the models to the layout. It times the stream and register-port data ports (``in_*``, ``out_*`` and ``reg_*`` but the clock and reset) once through the routed netlist with its parasitics and once through each model in a small wrapper, at SS and FF, with the same port constraints in both. It fails when a setup or hold slack differs by more than 2 ps. The port delays count from the clock edge at the clock port in both sessions, since the model cannot name an inner register, so those slacks are not the block's budgets.
 
@@ -112,7 +112,7 @@ Start-up
 3. Write START_SPACING (260,000 at two lanes). Without it the starts are not spaced and a message takes about 303,000 cycles in place of 273,000.
 4. Set CTRL.run. The block then accepts messages whenever a context is free.
 
-The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later core reset START_SPACING, which the reset clears, is written again and then the run bit is set. While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. A register-port reset in mid-access abandons that access on the port side, and a write that the core had already performed stays done.
+The microprogram and constant images are produced by ``make ucode`` from the generators in ``model/ucode/``. The memories keep their contents through a core reset, so after a later core reset START_SPACING, which the reset clears, is written again and then the run bit is set. While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new register access is acknowledged. What becomes of an access that a register-port reset meets, alone or with a core reset, is given in the interface note's Resets section.
 
 A core reset abandons the point being sent without ``out_last``. The pairing unit must take as a point the 12 beats that end at a beat with ``out_last``, and discard any beats before them that no ``out_last`` closed.
 
@@ -128,7 +128,7 @@ The 1.4 GHz grade
 
 The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of release 2.2, the grade with its spare cells and a designed flop tree (run grade-11, release 2.2's candidate, not yet signed off: tree-1's design with its delay nets renamed and the gates' test enables on buffers of their own on their flops' scan-enable branches). For the chip it changes:
 
-- Nothing at the pins. The outline, the pin shapes and the pin order are held to release 1.2's by sign-off's frozen check (0 changes), and the pin table is release 1.2's line for line.
+- Nothing at the pins. The outline, the pin shapes and the pin order are held to the 1.2 GHz grade's layout by sign-off's frozen check (0 changes), and the pin table is the 1.2 GHz grade's line for line.
 - The clock of the streams: ``clk`` at 714 ps. The budgets outside the block are 321.3 ps for the input stream (45%), 357 ps for the output stream (50%, 10 fF load) and 1.8 ns for the register port (45% of ``reg_clk``, unchanged).
 - The timing models. They are those of a new layout, and the model check holds them to it (``make grade-view-check``; the figure is in the README).
 - The clock latency: the flops of ``clk``, the spare flops among them, are reached 300.6 to 337.5 ps after the clock port at SS (mean 315.1 ps), 235.9 to 266.4 ps at TT (mean 248.2 ps) and 200.2 to 228.0 ps at FF (mean 212.0 ps); the port flops at a mean of 312.3, 246.8 and 211.5 ps. Release 2.1 reached them at a mean of 308.9 ps at SS (286.9 to 342.1 ps), and its port flops at 310.3 ps. The chip's tree for the grade must be balanced to these figures. ``reg_clk`` is reached at 102.3 ps at SS, 76.2 at TT and 61.6 at FF.
@@ -136,7 +136,7 @@ The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabri
 - The power: 332.8 mW on the workload at TT (estimate), 287.3 mW of it in the macros, 29.9 mW in the other standard cells and 15.5 mW in the clock tree (full-10), so about 475 mA a supply net. The strap currents of release 2.0's IR tables, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap (run grade-3), with the macros counted at 2.1 and 1.4 mW, were not summed again for release 2.1, whose total differs by 0.2 mW. The static drop inside the block is 0.64% at worst.
 - The scan chains, which are stitched anew by location with the spare flops in them, 2,143 to 2,144 flops each.
 
-The start-up sequence and START_SPACING (260,000) are release 1.2's. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run grade-function-1). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
+The start-up sequence and START_SPACING (260,000) are those of the 1.2 GHz grade. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run grade-function-1). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
 
 .. include:: ../grade/doc/handoff_clocks.rst
 

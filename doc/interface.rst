@@ -178,8 +178,6 @@ Between core resets, the loader takes the first beat of a message at least START
 
 With whole messages waiting and every other condition met, each beat 0 is therefore taken max(S, L) cycles after the previous one, where L is the loader's own time for a message (2,069 cycles when the write port never makes the loader wait). After a dropped message, the next whole message is taken S cycles after the last kept beat 0, or at once when that time has passed.
 
-Release 1.1 counted every beat 0, that of a dropped message too, so a dropped message held the next one for a further spacing. Release 1.2 counts only kept messages, as above.
-
 Output stream
 -------------
 

@@ -110,7 +110,7 @@ Register file
 
 Register g = {context, r} (8 bits) lies in half g[7] at word g[6:0]. Each copy has 12 ``fakeregfile_128x64`` macros, one per limb j (bits 64j+63 to 64j) and half h. Copy A serves read port A and copy B read port B. Both copies are written together, so each acts as one read port of a 256 x 384-bit register file. A read enables only the six macros of the addressed half. Write masks are tied high, because every write is a whole limb. ``rclk`` and ``wclk`` of every macro take the core clock. Port B reads the constant memory in place of copy B when bconst is set: six ``fakeram7_128x64`` macros, macro j holding limb j of the 128 constants, with the same timing. Microcode and constant writes come from the register port. In shift mode every macro's read, write and chip enable is held off by ``scan_en`` in its wrapper.
 
-The write port takes, in order of priority: the add/subtract units (never both in one cycle, since each takes at most one instruction a cycle from the single issue slot, with the same latency), lanes 0 to 2, and the loader. ``write_wait`` is high while a lane or the loader requests the port, and the sequencer then issues no add/subtract operation. Add/subtract results already in the pipeline drain within its depth, so a waiting write is served within about five cycles.
+The write port takes, in order of priority: the add/subtract units (never both in one cycle, since each takes at most one instruction a cycle from the single issue slot, with the same latency), lanes 0 to 2, and the loader. ``write_wait`` is high while a lane or the loader requests the port, and the sequencer then issues no add/subtract operation. Add/subtract results already in the pipeline drain within its depth, so the write of lane l waits at most 7 + l cycles. The loader's write waits for the lanes as well, up to the bound that the interface note gives under Where requests meet.
 
 Sequencer
 ---------
@@ -149,8 +149,6 @@ The loader picks the lowest idle context at beat 0 of a message. It takes the fo
 
 Beside the loader two 20-bit counters saturate at 2^20 - 1. The message count restarts at 1 with each beat 0. The kept count holds the cycles since beat 0 of the last kept message: a flop notes the 16th beat of a kept message, and in the next cycle the kept count takes over the message count. A dropped message leaves the kept count alone, and a core reset sets both counts to their maximum. Beat 0 is taken only once the kept count has reached ``START_SPACING``, so that waiting messages start exactly that far apart. The compare result is registered, to keep the 20-bit compare off the ``in_ready`` path. At two lanes a spacing of 260,000 cycles keeps the four contexts apart through the final inversion of Z, which they would otherwise reach together.
 
-Release 1.1 had the message count alone, so a dropped message's beat 0 held the next message for a further spacing. Release 1.2 adds the kept count and its flop as an ECO on the signed-off layout (see RTL freeze).
-
 Unloader
 --------
 
@@ -160,6 +158,8 @@ Register port
 -------------
 
 The inputs are registered by ``reg_clk`` flops at the port. Address, data and ``reg_we`` are loaded when ``reg_req`` rises and stay still while it is high. Only the registered request, masked by the ``reg_rst_n`` pin, and the core's acknowledge cross, each through ``sync_2ff``. The pin masks the request because the port reset clears the registered request only after its own synchronizer, two ``reg_clk`` edges later, and a core leaving reset in that time would perform an access that the port has abandoned. With the mask the core starts no access later than two ``clk`` cycles after ``reg_rst_n`` falls. The core performs the access on the rising edge of its synchronized request, and raises its acknowledge with it. During a core reset the acknowledge may fall but not rise. ``reg_rdata`` is a ``reg_clk`` register loaded one cycle after the synchronized acknowledge rises, and ``reg_ack`` rises with it.
+
+The path from the ``reg_rst_n`` pin to the first stage of the core's request synchronizer (``u_reg_port.u_req_sync.stage1``) is bounded by one core period, with ``set_max_delay`` and ``-ignore_clock_latency`` in ``constraints/h2c_func.sdc`` and ``grade/constraints/h2c_func.sdc``. Sign-off's reset crossing of ``reg_rst_n`` lists that stage as a destination beside the first stage of the port's own reset synchronizer.
 
 Floorplan
 ---------
@@ -183,7 +183,11 @@ The RTL is frozen at commit 6964a21 with LANES = 2. From its synthesis the stand
 
 One change followed the freeze, with the message interval of run full-message-1 as its reason: the start spacing beside the loader and its register (``START_SPACING``). It adds about 41 flops and two 20-bit compares, well inside the outline's margin. Together with the windowed microprogram, which is loaded at boot and changes no RTL, it brings the interval from 318,116 to 272,816 cycles (run full-message-2).
 
-A second change, for release 1.2, counts the spacing from the last kept message only, so that a dropped message or a core reset in mid-message no longer holds the next message for a spacing. It is made as an ECO on the signed-off layout of release 1.1, with the RTL and test changes as patches in ``eco/``, so that ``make signoff`` still builds release 1.1. It adds 21 flops and about 120 gates and removes the old compare.
+A second change counts the spacing from the last kept message only (see Loader), so that a dropped message or a core reset in mid-message holds the next message for no further spacing. It adds 21 flops, the kept count and the flop that notes a kept message's 16th beat.
+
+Two more changes mend faults at the ports, each shown by a failing bench run (``test=point_order`` and ``test=both_resets``). A message whose program ends at DONE without a last OUT gives up its place in the output order (the placed bit, see Sequencer), and the ``reg_rst_n`` pin masks the register-port request at the core's synchronizer (see Register port).
+
+Both grades are laid out from this RTL by the same flow, the 1.2 GHz grade as level ``h2c`` and the 1.4 GHz grade as level ``h2c1400`` (see The 1.4 GHz grade).
 
 Clock tree
 ----------
@@ -257,7 +261,7 @@ Verification
 
 The reference model in ``model/`` implements RFC 9380 for the suite and the lane's word-level product, and is checked against the RFC's G2 vectors and, where installed, against ``py_ecc``. The instruction-level model ``model/seqsim.py`` runs the microcode images with the semantics of the interface note, and the microprogram is checked on it against the reference for the RFC vectors, random messages and the edge inputs Q0 = Q1 and Q0 = -Q1.
 
-The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and this plan, and judges the engine at its ports only. Its seven runs are:
+The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and this plan, and judges the engine at its ports only. Its ten runs are:
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +282,14 @@ The top-level testbench ``tb/h2c_tb.sv`` was written from the interface note and
      - traffic waiting before the program is loaded, undefined operations and return-stack errors
    * - ``test=spacing``
      - beat 0 held exactly to ``START_SPACING`` while messages wait, a write to it while running, spacing 0, and the register and the count through each reset
-   * - ``test=drops`` (release 1.2)
+   * - ``test=drops``
      - the next whole message after drops at each beat, after back-to-back drops and a one-beat message, with ``START_SPACING`` raised and lowered during a drop, and after a core reset in mid-message, each to the cycle from the last kept beat 0
+   * - ``test=point_order``
+     - points in message order when a message's program ends at DONE without sending one, with messages back to back and behind a point held by ``out_ready`` low
+   * - ``test=both_resets``
+     - a write to CTRL or START_SPACING raised just before both resets, each held for exactly its minimum length, with ``reg_req`` lowered during the port reset, after which the registers read 0
 
-In release 1.2 the bench's spacing monitor measures from the last kept beat 0, which it finds from the beats it sees taken, and ``make full-message-reset`` runs 32 messages with one core reset in mid-message.
+The bench's spacing monitor measures from the last kept beat 0, which it finds from the beats it sees taken, and ``make full-message-reset`` runs 32 messages with one core reset in mid-message.
 
 ``make full-message`` runs 24 messages, the RFC vectors and the edge points among them, through the full microprogram with four in flight and ``START_SPACING`` at 260,000, and prints the steady interval over points 7 to 19. Each unit also has a bench of its own under ``tests/unit/``.
 
@@ -290,7 +298,7 @@ Two mutants drawn by sign-off change no output and survive every test. In the lo
 The 1.4 GHz grade
 -----------------
 
-The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in release 1.2's slot. It keeps release 1.2's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``. Its sources are release 1.2's (the released sources with the ECO's patches), copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the released flow into ``build/grade/build``. The released RTL and constraints are not changed. The grade's own settings are in ``grade/flow/level_settings.tcl``, which the flow reads last where its copy holds it, so releases 1.1 and 1.2 rebuild as they were. The own cell and floorplan checks take a level's utilization limit (``UTILIZATION_MAX``), whose empty default keeps the released rule of 66% within 0.5 points.
+The grade runs the engine on the 1.4 GHz memory fabric clock of the next chip (714 ps), in the 1.2 GHz grade's slot. It keeps the block's function, its cycle counts at every port, ``LANES`` = 2, the outline of 264.55 x 190.35 um and every pin's place and order. Its level is ``h2c1400``, and sign-off's frozen table holds its pins, pin order and outline to the 1.2 GHz grade's final layout. Its sources are the block's as they are, copied by ``grade/grade.mk`` into ``build/grade/src`` with the grade's constraints over the copy's, and laid out there by the same flow into ``build/grade/build``. The grade changes no file of the block. Its own settings are in ``grade/flow/level_settings.tcl``, which the flow reads last where its copy holds it, so the 1.2 GHz grade is built without them. The own cell and floorplan checks take a level's utilization limit (``UTILIZATION_MAX``), whose empty default keeps the 1.2 GHz grade's rule of 66% within 0.5 points.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -359,7 +367,7 @@ The budgets are shares of the period, and the SDC derives each from its clock's 
      - 45% of ``reg_clk``
      - 1.8 ns
      - 1.8 ns
-   * - ``rst_n`` and the register-port crossing, as maximum delays
+   * - ``rst_n``, ``reg_rst_n`` into the core's request synchronizer, and the register-port crossing, as maximum delays
      - one ``clk`` period
      - 833 ps
      - 714 ps
@@ -383,9 +391,9 @@ Where the time came from
 
 We took the steps in the specification's order and judged each on placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty in.
 
-1. Release 1.2's RTL synthesized at 714 ps and placed in release 1.2's floorplan (run grade-1). Synthesis reads the period from the constraints and builds its adders and products for it. The placement stage's repair sizes cells and swaps them to SLVT where a path needs it, as it does at 833 ps. Placed setup at SS is +9.3 ps, with 14.5% SLVT cells against 7.1% at 833 ps.
+1. The RTL synthesized at 714 ps and placed in the 1.2 GHz grade's floorplan (run grade-1). Synthesis reads the period from the constraints and builds its adders and products for it. The placement stage's repair sizes cells and swaps them to SLVT where a path needs it, as it does at 833 ps. Placed setup at SS is +9.3 ps, with 14.5% SLVT cells against 7.1% at 833 ps.
 2. Threshold voltage and sizing. The flow's repair after the tree, on the global routes and in the change stage does this at every stage, swapping cells to SLVT where a path needs it. It knows no share of SLVT, so the own cell check holds the layout to the limit of a quarter of the cells. After the tree the add/subtract sum misses by 60 ps, on a skew of 46 ps between its launching and capturing leaves. The repair on the global routes and detailed routing bring the routed layout to +18.0 ps at SS with 15.2% SLVT, and the change stage leaves +10.5 ps in a session with one corner loaded (run grade-2).
-3. Restructuring inside a stage and added stages were not needed, because no path report showed a stage that threshold voltage and sizing could not close. The RTL of the grade is release 1.2's, so the pipeline, the digit loop (five of eight cycles), the write-port order, the scoreboard, the flag busy bit and the credits are unchanged, and so is every cycle count at the ports, including the loader's 512 cycles a string with ``in_ready`` low.
+3. Restructuring inside a stage and added stages were not needed, because no path report showed a stage that threshold voltage and sizing could not close. The grade's RTL is the block's, so the pipeline, the digit loop (five of eight cycles), the write-port order, the scoreboard, the flag busy bit and the credits are those of the 1.2 GHz grade, and so is every cycle count at the ports, including the loader's 512 cycles a string with ``in_ready`` low.
 
 The cost of the grade is therefore in cells, not flops: the routed layout has 126,899 cells of 23,171 um2 against release 1.2's 122,908 of 22,954 um2 (run grade-2), among them 750 more hold buffers, and SLVT on 14.9% of the cells against 3.2%. The difference was not broken down further.
 
@@ -402,12 +410,14 @@ For static IR drop each register-file macro is counted at 2.1 mW and each microc
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade runs release 1.2's testbench, since release 2.1 with the races between its clocks removed (run bench-sim-2), with its eight runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on release 1.2's. No unit's pipeline changed, so the unit benches run as released, in the grade's copy.
+The grade runs the block's testbench, with its ten runs at the grade's period (``+period_ns=0.714``), in Verilator for sign-off's bench, coverage and mutants and on the synthesized and final netlists for gatesim. ``make grade-bench-sim`` runs them in the four-state simulator, and ``make grade-full-message`` measures the message interval. The own checks (scan shift through every chain, the four-state start, clock and cell figures) and the equivalence of the layout with the RTL run on the grade's layout as on the 1.2 GHz grade's. No unit's pipeline differs between the grades, so the unit benches run as they are, in the grade's copy.
 
 The grade's tape-out database (release 2.1)
 -------------------------------------------
 
-The grade is the layout that the next chip takes, so a logic fix found after its masks must cost metal masks only. Release 2.1 lays the grade out again with spare cells placed among the logic and tied off. It keeps the grade's RTL, constraints, limits, outline and pins, and sign-off holds its outline, pins and pin order to release 1.2 as before. Its final layout is the base that a later metal-only change is held to. Releases 1.1 and 1.2 are built as released, since the flow reads the spare cells and the grade's other settings only from ``level_settings.tcl``, which only the grade's copy of the flow holds.
+The grade is the layout that the next chip takes, so a logic fix found after its masks must cost metal masks only. Release 2.1 lays the grade out again with spare cells placed among the logic and tied off. It keeps the grade's RTL, constraints, limits, outline and pins. Its final layout is the base that a later metal-only change is held to. The 1.2 GHz grade has no spare cells, since the flow reads them, like the grade's other settings, only from ``level_settings.tcl``, which only the grade's copy of the flow holds.
+
+A logic fix after the masks is made as an ECO. The frozen design's RTL and scripts stay as they are, so that make rebuilds its database, and the ECO is a script on that database. Any RTL or test change is a patch in ``eco/`` that make applies to a copy, and the ECO has a sign-off configuration of its own with the same limits, a ``[frozen]`` table and its own targets. The start-spacing change is in the RTL, so the scripts, patches and sign-off configuration of its ECO on release 1.1's layout stay in ``eco/`` outside the build and CI, and run at commit 48ccd1d.
 
 Spare cells
 ~~~~~~~~~~~
@@ -446,18 +456,20 @@ The clock gates of the library's DC family need about 30 ps more enable setup at
 Sign-off as one command
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds the three layouts side by side, each to its GDS, and then runs the three levels one after another, the grade first: ``make grade-signoff``, ``make eco-signoff`` and ``make h2c-signoff``, each with its own checks, route check and equivalence, then the release checksums. A sign-off run takes most of the machine's memory, so the levels run in a sub-make with ``-j1`` whatever ``-j`` is given. Each level runs even when one before it failed, and the command fails when any did. From a clean checkout (run full-11) it took 3 hours 20 minutes at eight threads, 17 minutes of it for the layouts and about an hour a level, with 22 GB in the build folder, and every level passed.
+``make signoff`` builds the two layouts side by side, each to its GDS, and then judges the two levels one after another, the grade first: ``make grade-signoff`` and ``make h2c-signoff``, each with its own checks, route check and equivalence. A sign-off run takes most of the machine's memory, so the levels run in a sub-make with ``-j1`` whatever ``-j`` is given. Each level runs even when the one before it failed, and the command fails when either did. At eight threads a layout takes about 17 minutes and a level's sign-off about an hour (run full-11).
+
+The release checksums are not part of ``make signoff``. ``make release_checksums RELEASE_BUILD=folder`` holds the netlists and final layouts in a build folder of a release's commit to the sums taken at that release.
 
 Testbench
 ~~~~~~~~~
 
-The bench's processes on ``clk`` and on ``reg_clk`` drew from one random generator, so where edges of the two clocks fell in one time step the order of the draws was the simulator's choice, and the run process changed state that the ``clk`` process read right after a register access returned at a ``reg_clk`` edge. Each drawing process now has a generator of its own, seeded from the run's seed, and no bench state is written on one clock's edge and read on the other's in the same time step. The bench is shared by every level, so the sign-offs of releases 1.1 and 1.2 in ``make signoff`` run the changed bench.
+Each process of the bench that draws random numbers has a generator of its own, seeded from the run's seed (run bench-sim-2). With one generator shared by the processes on ``clk`` and on ``reg_clk``, the order of the draws where edges of the two clocks fall in one time step would be the simulator's choice. For the same reason no bench state is written on one clock's edge and read on the other's in the same time step. Both levels run this bench.
 
 
 The grade's clock tree by design (release 2.2)
 ----------------------------------------------
 
-Release 2.1's flop tree is the tree builder's own topology. Its skew among flops was 55.2 ps at SS (release 2.1's first layout: 40.9 ps), and run skew-1 traced the late end to one buffer that the builder placed 80 um from its driver. A tree whose skew moves by 14 ps with a small placement change is not one that a chip, or a later metal-only fix, can rely on. Release 2.2 builds the flop tree of ``clk`` from the floorplan by a script of its own (``flow/clock_tree.tcl``), which the tree stage reads where ``clock_tree_design`` is set; only the grade's settings set it, so releases 1.1 and 1.2 build the builder's tree as released. The script finds the core, the rows, the macros, the channels and the gap between the register file's macro rows by query and types in no coordinate. The register port's 89 flops on ``reg_clk`` keep the builder's tree, and the memory clock pins keep their own branch.
+Release 2.1's flop tree is the tree builder's own topology. Its skew among flops was 55.2 ps at SS (release 2.1's first layout: 40.9 ps), and run skew-1 traced the late end to one buffer that the builder placed 80 um from its driver. A tree whose skew moves by 14 ps with a small placement change is not one that a chip, or a later metal-only fix, can rely on. Release 2.2 builds the flop tree of ``clk`` from the floorplan by a script of its own (``flow/clock_tree.tcl``), which the tree stage reads where ``clock_tree_design`` is set; only the grade's settings set it, so the 1.2 GHz grade keeps the builder's tree. The script finds the core, the rows, the macros, the channels and the gap between the register file's macro rows by query and types in no coordinate. The register port's 89 flops on ``reg_clk`` keep the builder's tree, and the memory clock pins keep their own branch.
 
 Paths and split lines
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +521,7 @@ Structure
 
 - Root: a ``BUFx24`` (SLVT) at the ``clk`` pin on the south edge. It drives the run north to the centre buffer, 104.6 um, which every flop shares.
 - Centre: a ``BUFx24`` in the limb 2 channel between the register file's macro rows, 11.5 um west of the core's centre. It drives two arms of 72.5 and 72.9 um to the level-1 buffers at the middle of the south and north halves.
-- Level 1 drives the level-2 buffers east and west (four arms of 59.2 to 61.3 um), and each level-2 buffer drives four taps as an H (16 arms of 47.1 to 49.6 um); the third split shares the level-2 buffer, so a tap is five buffers from the pin. The trunk's nets take the doubled width and spacing on M5 and M6.
+- Level 1 drives the level-2 buffers east and west (four arms of 59.2 to 61.3 um), and each level-2 buffer drives four taps as an H (16 arms of 47.1 to 49.6 um); the third split shares the level-2 buffer, so a tap is five buffers from the pin. The trunk's nets take the doubled width and spacing on M5 and M6, and so do the taps' nets (see Local trees).
 - The trunk's cells are SLVT ``BUFx24``: in LVT its five stages and their long wires took about 215 ps of the insertion.
 - Taps: one ``BUFx8`` to ``BUFx24`` driver (SLVT) a tile. The tree's points come from the tiles' flop centres averaged level by level, so that every root-to-tap path has the same arms; the tiles are then cut again through those points, so that each tap stands at its tile's middle. That leaves 1,469 to 3,243 flops a tile rather than about equal counts (the median splits gave 1,989 to 2,346); the trims take the difference in load.
 
@@ -525,10 +537,10 @@ The plan gave the local trees to the tree builder, built over each tile's sinks 
 
 - Gate level: each clock gate is copied per tile and per group of at most 20 of its flops over at most 24 um (x plus y of their box), each copy at the mean place of its flops; a group of fewer than 4 flops joins the nearest group of the same gate where the span allows. Each copy takes its enable from the gate's enable net, and each gate-level clock gate, the design's own included, takes its test enable from the scan-enable branch of its group's nearest flop, whose pin carries ``scan_en`` in its true sense. On the gate's own branch, strung to every copy across the die, 14 test-enable pins exceeded the slew limit in grade-6's sign-off, and 67 of the moved gates' own in grade-7's. The placement stage's scan-enable branches run up to 222 um, which the flow's timer reads under the slew limit, so the grade's repair after the tree cuts every net longer than 150 um and keeps 15% of each slew limit in hand (grade-8 to grade-10), and the gates' test-enable pins on each branch go behind one buffer of their own, 799 in all (grade-11). Flops on ``clk`` itself get a pad buffer per group of at most 24, which stands in for a gate. That makes 4,713 gates (370 of the design's, 4,343 copies) and 253 pad buffers.
 - Leaf level: a buffer per group of at most 8 gate-level cells over 24 um; mid level: a buffer per group of at most 6 leaves over 30 um; the tap drives the mids. Every flop is then a mid, a leaf and a gate below its tap.
-- Trim: each tile's mid-range at SS, (earliest + latest) / 2 of its flops, is brought to one target, the latest of the tiles' earliest reachable mid-ranges, by the tap driver's size and delay buffers (SLVT ``BUFx2``) ahead of it. Then, level by level, each mid and leaf buffer's flops' mean and each gate's flops' mid-range are brought to the same target by size, within the slew aim at its loads, and by delay buffers ahead of mids, leaves and gates that lie a step early. The levels are trimmed three times over and the pass with the least skew is kept. Each level is judged in a few timing updates: every cell of the level is set to each size in turn, and its own delay for that size read.
+- Trim: each tile's mid-range at SS, (earliest + latest) / 2 of its flops, is brought to one target, the latest of the tiles' earliest reachable mid-ranges, by the tap driver's size and delay buffers (SLVT ``BUFx2``) ahead of it. Then, level by level, each mid and leaf buffer's flops' mean and each gate's flops' mid-range are brought to the same target by size, within the slew aim at its loads, and by delay buffers ahead of mids, leaves and gates that lie a step early. The levels are trimmed three times over and the pass with the least skew is kept. Each level is judged in a few timing updates: every cell of the level is set to each size in turn, and its own delay for that size read. A tap driver that the trim grows in place can overlap its neighbour, so the trunk's cells are then legalized with the delay buffers and fixed again.
 - The change stage reads the taps again on the extracted layout and resizes tap drivers, one at a time where the skew falls most, if the skew among flops is over 40 ps (``flow/clock_taps.tcl``).
 
-The tap's own net spans its tile and reaches up to 69.8 um, in the tiles that hold the band's channels; the nets below the mids keep to the groups' spans. This is more than the about 30 um that the plan asked of every net below a tap, and is listed as open.
+The tap's own net spans its tile and reaches up to 69.8 um, in the tiles that hold the band's channels; the nets below the mids keep to the groups' spans. This is more than the about 30 um that the plan asked of every net below a tap, and is listed as open. Routed on the lower layers, a tap net reached its far mids 20 to 30 ps after the tree's estimate (run grade-12), so the tap nets take the trunk's doubled rule on M5 and M6.
 
 Insertion and the macro lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
