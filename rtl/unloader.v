@@ -28,8 +28,18 @@ module unloader (
   reg         last_value;
   reg [383:0] buffer;
 
+  reg [127:0] beat_data;
+
+  always @(*) begin
+    case (beat)
+      2'd0: beat_data = buffer[383:256];
+      2'd1: beat_data = buffer[255:128];
+      default: beat_data = buffer[127:0];
+    endcase
+  end
+
   assign out_valid = full & ~rst;
-  assign out_data = buffer[383:256];
+  assign out_data = full ? beat_data : 128'd0;
   assign busy = full;
 
   wire sent = out_valid & out_ready;
@@ -59,12 +69,13 @@ module unloader (
     end
   end
 
-  // The buffer shifts so that out_data comes straight from flops
+  // The buffer loads a whole value and holds it while the beat count picks its slices, so that out_ready reaches
+  // only the sender's few flops and not the buffer's clock gates, which the grade's budget left too little time
   wire buffer_clk;
 
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (load | sent),
+    .enable      (load),
     .test_enable (scan_en),
     .rst         (rst),
     .gated_clk   (buffer_clk)
@@ -73,10 +84,8 @@ module unloader (
   always @(posedge buffer_clk) begin
     if (rst) begin
       buffer <= {VALUE_W{1'b0}};
-    end else if (load) begin
-      buffer <= operand_a;
     end else begin
-      buffer <= {buffer[255:0], 128'd0};
+      buffer <= operand_a;
     end
   end
 

@@ -47,9 +47,9 @@ set clock_trunk_masters {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75
 # Tap drivers, and the sizes that the trim chooses among
 set clock_tap_master BUFx16f_ASAP7_75t_SL
 set clock_tap_masters {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-# Tap nets take the trunk's doubled rule on M5 and M6: a tap net spans its tile (up to 296 um of wire to 20 mids),
-# and routed on the lower layers it arrived 20 to 30 ps later than the tree's estimate at its far mids (run grade-12)
-set clock_tap_nets_ndr 1
+# Tap nets stay on the router's layers: with the trunk's doubled rule on M5 and M6 the skew among flops fell only from
+# 49.1 to 43.0 ps, and setup at SS lost 14 ps on the add/subtract paths (runs grade-12 and grade-13)
+set clock_tap_nets_ndr 0
 # Each clock gate copy serves at most this many flops of one tile, over at most this span (x plus y of their box); a
 # group under the least count joins the nearest group of its gate where the span allows
 set clock_gate_flops 20
