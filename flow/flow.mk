@@ -130,7 +130,7 @@ view_check:
 # it after them. Each check runs even when one before it failed.
 .PHONY: h2c-signoff
 h2c-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final_timing.rpt $(PNR_DIR)/6_final_corners.log views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full; echo $$? > build/signoff-full.status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full; echo $$? > build/signoff-full.status
 	failed=0; \
 	$(MAKE) --no-print-directory own_checks CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef \
 	  || failed=$$((failed + 1)); \

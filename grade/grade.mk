@@ -159,7 +159,7 @@ grade-early: $(GRADE_SRC)/.patched
 # SIGN-OFF
 # The frozen table holds the grade to the 1.2 GHz layout
 grade-signoff: grade-views | $(PNR_DIR)/6_final.def
-	signoff run $(GRADE_CONFIG) --out build/signoff-grade; echo $$? > build/signoff-grade.status
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-grade; echo $$? > build/signoff-grade.status
 	failed=0; \
 	for check in grade-own-checks grade-island-check grade-route-check grade-equiv; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \

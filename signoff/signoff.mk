@@ -1,7 +1,9 @@
 # MAKE SIGNOFF
 # The two layouts are built side by side, to the GDS of each, and the levels are then judged one after another, the
 # grade first: a sign-off run takes most of the machine's memory, so two never run together, whatever -j is given.
-# Each level runs even when the one before it failed.
+# Each level runs even when the one before it failed. SIGNOFF_FLAGS goes to each sign-off run: --record after a
+# change that moves the recorded figures, whose file is then committed.
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := grade-signoff h2c-signoff
 
 .PHONY: signoff signoff-layouts
