@@ -479,3 +479,28 @@ The plan's section on release 2.2 was reviewed against the requirements and the 
      - The core's centre lies in the 1.87 um gap between limbs 2 and 3, under both macros' halos, where no branch point was allowed; the nearest channel sites are 10 to 12 um off, so the arms would differ by 12 to 13%.
      - The centre buffer stands in the rows between the register file's macro rows, which exist only in the channels; the first split is in y, so the 11.5 um offset adds the same length to both arms.
      - Tree stage's trunk printout: centre 11.5 um from its point, level-1 arms 72.5 and 72.9 um (0.4%), level 2 59.2 to 61.3 um, level 4 47.1 to 49.6 um (tree-1)
+
+Review of the port mends
+------------------------
+
+Two faults were found at the block's ports after release 2.1: a message whose program ends at DONE without a last OUT kept its context's place in the output order (``test=point_order``), and a write raised as both resets fall at their minimum lengths was performed after them (``test=both_resets``). Both benches fail on the RTL before the mends. The mends (the placed bit and the masked request) were reviewed by themselves against the interface note, with cases run on the sequencer and unloader and on the register port alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 30 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 45
+     - minor
+     - A CTRL write waits during a long core reset. ``reg_rst_n`` falls 100 ps before ``rst_n`` rises, and its wire to the request synchronizer takes 600 ps, inside the constraint's one core period. The core's reset synchronizer takes the release one edge before the masked request reaches the first stage, so the core leaves reset with the request still in the second stage and performs the write. CTRL reads 1 after both resets, where the note said 0.
+     - The interface note's Resets section states the condition: the outcome for both resets holds when ``reg_rst_n`` falls at least 3 ``clk`` cycles before ``rst_n`` rises, and a later fall may let a waiting access be performed once, as under a port reset alone. No RTL change.
+     - Not covered by a bench run: ``test=both_resets`` asserts both resets in the same instant, and zero-delay RTL does not show the case. The review's own run with transport delays on the two pins showed it.
+   * - 46
+     - minor
+     - The sequencer's unit bench reports any pop of the output order without a last OUT as an error, and none of its programs ends at DONE without one, so the DONE that gives up a place is never run there.
+     - None in this release. The top-level bench runs it (``test=point_order``).
+     - ``test=point_order``; the unit bench is listed as a weakness

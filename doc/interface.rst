@@ -292,7 +292,7 @@ While the core is in reset, ``in_ready`` and ``out_valid`` are low and no new re
 
 While the register port is in reset, ``reg_ack`` is low and no access starts. Because of the pin's mask on the request, the core starts no access from two ``clk`` cycles after ``reg_rst_n`` falls. A port reset in mid-access abandons that access on the port side. An access that the core had already performed stays done, and one that it had not started within those two cycles never takes effect. The address, data and write-enable registers load only when a request rises, so a port reset leaves them as they were. A request that is still high when the port reset ends starts an access then.
 
-Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge. An access that the port reset abandons is either performed before the core reset takes effect, and then cleared by the core reset wherever it clears the register written (microcode and constant writes stay done), or never performed.
+Both resets may be asserted together in any order. The minimum lengths cover the synchronizers and the handshake: after ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles the core has seen the request fall and lowered its acknowledge. An access that the port reset abandons is either performed before the core reset takes effect, and then cleared by the core reset wherever it clears the register written (microcode and constant writes stay done), or never performed. This holds when ``reg_rst_n`` falls at least 3 ``clk`` cycles before ``rst_n`` rises. If it falls later, within the last cycles of the core reset, a waiting access may be performed once after the core reset, as under a port reset alone.
 
 Where requests meet
 -------------------

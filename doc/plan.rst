@@ -152,7 +152,7 @@ Beside the loader two 20-bit counters saturate at 2^20 - 1. The message count re
 Unloader
 --------
 
-The unloader holds one 384-bit buffer and the output order, a four-entry queue of contexts in message order, which the loader's ``start`` appends to and the sequencer pops. An OUT's operand fills the buffer, which is sent as three beats, most significant first, with ``out_last`` on the third beat when the OUT had last set. The credit returns when the third beat is taken.
+The unloader holds one 384-bit buffer and the output order, a four-entry queue of contexts in message order, which the loader's ``start`` appends to and the sequencer pops. An OUT's operand fills the buffer, which is sent as three beats, most significant first, with ``out_last`` on the third beat when the OUT had last set. The buffer's clock gates open only for the load, and a two-bit beat count selects the slice on ``out_data``, so ``out_ready`` reaches the sender's few flops and no clock gate. The credit returns when the third beat is taken.
 
 Register port
 -------------
@@ -540,7 +540,7 @@ The plan gave the local trees to the tree builder, built over each tile's sinks 
 - Trim: each tile's mid-range at SS, (earliest + latest) / 2 of its flops, is brought to one target, the latest of the tiles' earliest reachable mid-ranges, by the tap driver's size and delay buffers (SLVT ``BUFx2``) ahead of it. Then, level by level, each mid and leaf buffer's flops' mean and each gate's flops' mid-range are brought to the same target by size, within the slew aim at its loads, and by delay buffers ahead of mids, leaves and gates that lie a step early. The levels are trimmed three times over and the pass with the least skew is kept. Each level is judged in a few timing updates: every cell of the level is set to each size in turn, and its own delay for that size read. A tap driver that the trim grows in place can overlap its neighbour, so the trunk's cells are then legalized with the delay buffers and fixed again.
 - The change stage reads the taps again on the extracted layout and resizes tap drivers, one at a time where the skew falls most, if the skew among flops is over 40 ps (``flow/clock_taps.tcl``).
 
-The tap's own net spans its tile and reaches up to 69.8 um, in the tiles that hold the band's channels; the nets below the mids keep to the groups' spans. This is more than the about 30 um that the plan asked of every net below a tap, and is listed as open. Routed on the lower layers, a tap net reached its far mids 20 to 30 ps after the tree's estimate (run grade-12), so the tap nets take the trunk's doubled rule on M5 and M6.
+The tap's own net spans its tile and reaches up to 69.8 um, in the tiles that hold the band's channels; the nets below the mids keep to the groups' spans. This is more than the about 30 um that the plan asked of every net below a tap, and is listed as open. Routed on the lower layers, a tap net reached its far mids 20 to 30 ps after the tree's estimate (run grade-12). With the trunk's doubled rule on M5 and M6 the skew fell only from 49.1 to 43.0 ps and setup at SS lost 14 ps (run grade-13), so the tap nets stay on the router's layers.
 
 Insertion and the macro lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
