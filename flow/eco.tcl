@@ -50,15 +50,52 @@ proc patch_hold {} {
   puts "HOLD PATCH [llength $patched] gate inputs buffered: $patched"
 }
 
+# TEST-ENABLE BRANCHES
+# A buffer that the tree put ahead of the gates' test enables on a scan-enable branch is made at least this size
+# where its net spans more than this many um (x plus y of its pins): the flow's timer read 155 ps on a BUFx2 with 16
+# loads over 151 um, where OpenROAD's timer and sign-off read 365 ps against the 320 ps limit (full-13)
+set enable_strong_master BUFx6f_ASAP7_75t_L
+set enable_strong_span 100.0
+set enable_resized {}
+if {[info exists clock_gate_enable_buffer] && $clock_gate_enable_buffer ne ""} {
+  set strong_width [[[ord::get_db] findMaster $enable_strong_master] getWidth]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk_gate_enable* [$inst getName]]} continue
+    if {[[$inst getMaster] getWidth] >= $strong_width} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$span > $enable_strong_span} { lappend enable_resized $inst }
+  }
+}
+puts "ECO test-enable buffers over $enable_strong_span um: [llength $enable_resized]"
+
 # REPAIR
 # Only a layout that misses something, or keeps less hold slack than the margin, is changed, and only the cells and
 # nets that the repair touches are routed again
 set clock_taps_changed 0
 if {[info exists clock_tree_design] && $clock_tree_design} { source $flow_dir/clock_taps.tcl }
-if {$clock_taps_changed || $setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+if {$clock_taps_changed || [llength $enable_resized] || $setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
   remove_fillers
   global_route -start_incremental
   if {$clock_taps_changed} { apply_tap_changes }
+  foreach inst $enable_resized {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $enable_strong_master]
+    $inst setDoNotTouch $kept
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO [$inst getName] resized to $enable_strong_master"
+  }
   if {$limits > 0} { repair_design }
   if {$setup < 0} { repair_timing -setup -setup_margin 0 }
   if {$hold < $eco_hold_margin} {
