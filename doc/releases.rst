@@ -1,7 +1,20 @@
 Releases
 ========
 
-This note keeps the history of releases 1.0 to 1.2 at 833 ps, of release 2.0, the 1.4 GHz grade's first layout, and of release 2.1, its first tape-out database, as each was signed off. The README gives the current targets and results of both grades. Runs are named as in ``runs/runs.rst``.
+This note keeps the history of releases 1.0 to 1.3 at 833 ps and of releases 2.0 to 2.2 of the 1.4 GHz grade, as each was signed off. The README gives the current targets and results of both grades, those of releases 1.3 and 2.2. Runs are named as in ``runs/runs.rst``.
+
+Releases 1.3 and 2.2
+--------------------
+
+Both grades are laid out from one RTL by the same flow, so the 1.2 GHz grade is no longer an ECO on release 1.1. What changed against releases 1.2 and 2.1:
+
+- The start-spacing change of release 1.2 is part of the RTL and tests (it was a patch on a copy). The ECO's scripts, patches and sign-off configuration stay in ``eco/``, outside the build and CI, and run at commit 48ccd1d.
+- Two faults at the ports are mended in the RTL: a message whose program ends at DONE without a last OUT gives up its place in the output order once it heads it (the placed bit), and the ``reg_rst_n`` pin masks the register-port request at the core's synchronizer, so an access that both resets abandon is not performed after them. ``test=point_order`` and ``test=both_resets`` fail on the RTL before the mends. The interface note states the outcomes, and review rows 45 and 46 the mends' review.
+- The unloader loads its buffer whole and selects the beat's slice, so ``out_ready`` no longer reaches the buffer's clock gates. At 714 ps that path had failed setup by 2.6 to 27.6 ps (runs grade-12, grade-13, builder-1). The ports see the same values in every cycle.
+- The grade's flop tree is designed from the floorplan (``flow/clock_tree.tcl``, the plan's section on it): 16 tiles below an H-shaped trunk, with designed local trees trimmed to one target. Its trunk's cells are legalized after the trim (run grade-12), and the change stage sizes long test-enable buffers by their net's span (grade-15).
+- Pins, pin order, outline and the pin table are release 1.2's in both grades.
+
+Release 1.3 was judged by ``make signoff`` from a clean checkout of commit 8130d63 (full-13): SIGNOFF PASS at ``h2c`` with 28 checks, own checks, route check and both equivalence proofs passed. Release 2.2 was judged by ``make grade-signoff`` at commit d1fe187 in a working copy (grade-15): SIGNOFF PASS with 30 checks, the frozen table holding pins, pin order and outline to the 1.2 GHz layout, own checks, island check, route check and both equivalence proofs passed. In full-13 the grade's layout before the change-stage fix failed only electrical. The README gives both releases' figures. No ``--release`` run was made.
 
 Targets and results of releases 1.1 and 1.2
 -------------------------------------------

@@ -1,5 +1,5 @@
 builder-1: the grade with the tree builder's own tree
-====================================================
+=====================================================
 
 Grade-12's sources (commit a40142a with the trunk fix of 5ae8a13) laid out with ``clock_tree_design`` set to 0 in the build copy alone, so that the tree builder builds the flop tree as for release 2.1, at 7 threads in a build folder of its own. The run was to tell whether grade-12's setup miss came from the designed tree.
 

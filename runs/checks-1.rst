@@ -1,5 +1,5 @@
 checks-1: a utilization limit a level, and the release checksums
-=================================================================
+================================================================
 
 Both runs were made on the databases of run full-6, in a copy of its build folder, with at most four threads and with the check folders under ``build/h-checks``. Release 1.1's layout is ``build/pnr`` with the synthesis in ``build/synth``, and release 1.2's is ``build/eco/pnr`` with the patched synthesis in ``build/eco/src/build/synth``.
 

@@ -1,5 +1,5 @@
 drc-3 and drc-4: the DRC deck on two more draws of windows of the release 1.1 layout
-=====================================================================================
+====================================================================================
 
 Each sign-off run judges 108 of the die's 540 windows with the kit's DRC deck. The full-5 sign-off and the release run (release-2) used the default draw and found the same 206,211 stock markers, so they judged the same windows. To judge more of the release 1.1 layout, the deck ran twice more in the clean clone of full-5, on the same GDS, each run with its own ``--out``: ``signoff run signoff/h2c.toml --only drc --seed 2`` (drc-3) and ``--seed 3`` (drc-4).
 

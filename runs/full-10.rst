@@ -1,5 +1,5 @@
 full-10: make signoff from a clean checkout of release 2.1, stopped in release 1.2's sign-off
-===========================================================================================
+=============================================================================================
 
 ``make -j3 signoff`` with ``THREADS=8`` on a clean clone of commit a229b56, started at 04:37 with 44 GB of the disk in use. ``make test`` was not run again: it passed in full-9's first start at dd9001d, and the later commits change no test, bench or RTL.
 

@@ -1,5 +1,5 @@
 grade-11: the gates' test enables behind buffers of their own
-==============================================================
+=============================================================
 
 The layout of commit 1450f41: each scan-enable branch that the tree loads with gate test-enable pins drives them through one ``BUFx2`` placed among them (``clock_gate_enable_buffer``), 799 buffers. Built in a build folder of its own (``GRADE_DIR=/var/cache/g12/grade``) from the same sources; views, tables and pictures were rebuilt from it (source commit 1450f41).
 

@@ -1,5 +1,5 @@
 grade-12: the grade laid out again with the mended RTL
-=====================================================
+======================================================
 
 The first layout of the grade from the block's sources with the start-spacing change folded in and the two port faults mended (commit a40142a), at 8 threads, beside the 1.2 GHz grade's layout.
 

@@ -1,5 +1,5 @@
 grade-13: the tap nets on the trunk's layers
-===========================================
+============================================
 
 Grade-12's sources with the tap nets routed on M5 and M6 under the trunk's doubled rule (commit 0878f44), to bring the routed tap nets to the wire that the tree stage estimates.
 

@@ -1,5 +1,5 @@
 grade-7: gate copies on their flops' scan-enable branches, sign-off stopped on the gates themselves
-====================================================================================================
+===================================================================================================
 
 The layout of commit 6687bf1, in which each gate copy takes its test enable from the scan-enable branch of its nearest flop (grade-6's failure). Own checks 0 of 5 failed (skew 33.3 ps and insertion 334.2 ps at SS, clock-path slew 75.3 ps, clock-pin slew 42.9 ps at TT, hold buffers 3.70%, SLVT 15.02%), island check, route check (setup +21.4 ps at SS, hold +8.3 ps at FF) and both equivalence proofs passed. The model check failed: the model's hold at SS on ``in_valid`` differs from the routed block's by 4.36 ps (-229.38 against -225.02 ps), against 2 ps. Global routing ended 185 tracks over after the repair on its routes.
 

@@ -1,5 +1,5 @@
 grade-8: the gates' own test enables moved too; slew still over on scan-enable branches
-=========================================================================================
+=======================================================================================
 
 The layout of commit 36d2e85: every gate-level clock gate, the design's own included, takes its test enable from the scan-enable branch of its group's nearest flop. The flow read setup +15.7 ps at SS and hold +8.9 ps at FF, and 37.6 ps of skew among flops at SS on the extracted layout.
 

@@ -1,5 +1,5 @@
 release-6: the release run of release 2.1 after one clean make signoff
-=====================================================================
+======================================================================
 
 ``signoff run signoff/h2c1400.toml --release --out build/signoff-grade-release`` in full-11's clean clone (commit e9515d4), on the grade's layout that full-11's ``make signoff`` had built and signed off, from 12:16 to 13:26, right after that run ended with every level passed. It ended in SIGNOFF PASS with 31 checks and nothing open:
 

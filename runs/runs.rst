@@ -600,3 +600,75 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
      - 0 router violations
      - 24,442
+   * - block-1
+     - a40142a
+     - 1.2 GHz grade from RTL with the port mends, sign-off: 27 passed, power and IR could not run (activity build ended by hand)
+     - +31.4
+     - 0
+     - +6.7 at FF
+     -
+     - 0 router violations
+     - 23,001
+   * - grade-12
+     - 5ae8a13
+     - designed tree on the mended RTL: trunk legalized after the trim; skew 49.1 ps, out_ready to the unloader's gates fails
+     - -2.6 (one corner)
+     -
+     -
+     - 516
+     - 0 router violations
+     -
+   * - grade-13
+     - 0878f44
+     - tap nets on M5 and M6 with the doubled rule: skew 43.0 ps, setup worse
+     - -18.2 (one corner)
+     -
+     -
+     - 533
+     -
+     -
+   * - builder-1
+     - a40142a
+     - the tree builder's tree on the same sources: the same gate-enable path fails
+     - -27.6 (one corner)
+     -
+     - +10.0 at FF
+     - 380
+     -
+     -
+   * - grade-14, block-2
+     - 0a521d7
+     - both grades with the unloader's beat select; tree goals met; views committed
+     - +16.0 / +31.7 (one corner)
+     - 0
+     - +9.8 / +8.2 at FF
+     - 302 / 1,268
+     - 0 router violations
+     -
+   * - ci-9
+     - 8130d63
+     - CI's steps on the build of grade-14 and block-2: passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - full-13
+     - 8130d63
+     - make signoff, clean checkout: SIGNOFF PASS at h2c (release 1.3); grade FAIL on electrical only
+     - +32.0 / +16.0
+     - 0
+     - +8.2 / +9.8 at FF
+     - 1,268 / 302
+     - 0 beyond stock
+     - 23,032 / 24,657
+   * - grade-15
+     - d1fe187
+     - grade's change stage sizes three long test-enable buffers; make grade-signoff: SIGNOFF PASS (release 2.2)
+     - +15.2
+     - 0
+     - +9.8 at FF
+     - 302
+     - 0 beyond stock
+     - 24,657

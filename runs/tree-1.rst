@@ -1,5 +1,5 @@
 tree-1: the grade's clock tree by design (release 2.2)
-=====================================================
+======================================================
 
 Release 2.2 replaces the tree builder's topology of the grade's flop tree with one built from the floorplan (``flow/clock_tree.tcl``, settings in ``grade/flow/level_settings.tcl``). This run records the path analysis that chose the split lines, the attempts at the local trees, and the layout of commit d83e880 (views and pictures in cce000a), built in the working build folder with eight threads; ``make signoff`` from a clean checkout (run full-12) built the same placed, tree-stage and routed DEFs byte for byte. Its delay nets were then renamed (commit 04f20a4, layout grade-6), with the same cells, wires and timing, and its gate copies' test enables moved (6687bf1, grade-7, the release).
 
