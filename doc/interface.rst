@@ -163,7 +163,7 @@ The loader counts beats from 0 after a core reset and after every beat with ``in
 
 A core reset in mid-message therefore costs only the message in progress: the expander's remaining beats end early at its ``in_last`` and are dropped. A dropped message never holds the next one (see Start spacing).
 
-``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four and reduces each string mod p in 512 cycles. If the fourth beat of a string is taken in cycle t, and no early ``in_last`` on it drops the message, ``in_ready`` is low from t + 1, and the next beat of the message is taken from t + 514, at most 11 cycles later at two lanes while the write port serves add/subtract and lane results first (see Where requests meet). After the last string the context starts in that cycle instead, and beat 0 of the next message can be taken from the cycle after. Between reductions ``in_ready`` stays high, so each later beat of a message is taken in the cycle in which it is offered. Discarded beats after a missing ``in_last`` are taken at one a cycle.
+``in_ready`` is low while the core is in reset. Beat 0 of a message is taken only while the run bit is set, a context is free and the start spacing has passed. The later beats of a message that has begun are taken whatever the run bit and the spacing. The loader takes beats in groups of four and reduces each string mod p in 512 cycles. If the fourth beat of a string is taken in cycle t, and the message is not dropped at it, ``in_ready`` is low from t + 1, and the next beat of the message is taken from t + 514, at most 11 cycles later at two lanes while the write port serves add/subtract and lane results first (see Where requests meet). After the last string the context starts in that cycle instead, and beat 0 of the next message can be taken from the cycle after. Between reductions ``in_ready`` stays high, so each later beat of a message is taken in the cycle in which it is offered. Discarded beats after a missing ``in_last`` are taken at one a cycle.
 
 Start spacing
 ~~~~~~~~~~~~~
