@@ -265,7 +265,7 @@ The performance window is open in every cycle in which all four contexts are act
 Run bit and loading
 -------------------
 
-After a core reset the run bit is clear, and no message is accepted, so software loads the microprogram and the constants first, then writes START_SPACING, and then sets run. START_SPACING may be written at any time, but written before run it governs the first four starts, which set the stagger that the spacing then holds. At two lanes we recommend 260,000 cycles. The RTL then gives a steady interval of 272,816 cycles against 303,160 without spacing (full-message-2). In the instruction-level timing model any spacing from 230,000 to 270,000 gives 275,300 to 276,900. Other lane counts have not been judged, and 0 leaves the starts unspaced. Clearing run stops new messages from being accepted. Messages already begun, in the loader or in a context, run to completion, after which their contexts are idle and microcode writes take effect again.
+After a core reset the run bit is clear, and no message is accepted, so software loads the microprogram and the constants first, then writes START_SPACING, and then sets run. START_SPACING may be written at any time, but written before run it governs the first four starts, which set the stagger that the spacing then holds. At two lanes the recommended value is 260,000 cycles. The RTL then gives a steady interval of 272,816 cycles against 303,160 without spacing (full-message-2). In the instruction-level timing model any spacing from 230,000 to 270,000 gives 275,300 to 276,900. Other lane counts have not been judged, and 0 leaves the starts unspaced. Clearing run stops new messages from being accepted. Messages already begun, in the loader or in a context, run to completion, after which their contexts are idle and microcode writes take effect again.
 
 Resets
 ------

@@ -379,7 +379,7 @@ Memory paths and the macro lead
 
 The macros have one typical view, so their delays take a 10% derate. A read gives data 218 ps after the macro clock, 240 ps with the derate. The macro clock arrives about 60 ps ahead of the flops in the channel, so the wire and multiplexer from a macro to its capture register have 714 - 25 - 22 - 240 + 60 = 487 ps, less about 10 ps of clock OCV. The write and address paths into a macro lose the same 60 ps: 714 - 60 - 25 - 55 (setup 50 ps with the derate) - 75 = about 500 ps for a wire of a few microns from the channel. Hold into a macro needs 50 ps plus 8 ps of uncertainty. Hold binds at FF, where the tree is faster and the lead shrinks with it: the grade's clock-arrival table gives 34 to 54 ps at FF, so up to 50 + 8 - 34 = 24 ps must come from the launching flop's clock to output and the wire. The launching flops in the channel are LVT scan flops (no SLVT flop is allowed), whose clock to output at FF covers that, and the least hold slack at a macro is 13.2 ps.
 
-The lead is a property of the tree, not of the period, so we read it again from the clock-arrival table of the grade's layout rather than scaling it. That table gives the macro pins 61 to 81 ps ahead of their flops at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at FF on the write clocks of copy A. The read paths keep several hundred picoseconds at 714 ps, so nothing is gained by a larger lead, and a smaller one would eat the hold slack at FF. The lead therefore stays at 60 ps.
+The lead is a property of the tree, not of the period, so it is read again from the clock-arrival table of the grade's layout rather than scaled. That table gives the macro pins 61 to 81 ps ahead of their flops at SS and 34 to 54 ps at FF, with a least hold slack of 13.2 ps at FF on the write clocks of copy A. The read paths keep several hundred picoseconds at 714 ps, so nothing is gained by a larger lead, and a smaller one would eat the hold slack at FF. The lead therefore stays at 60 ps.
 
 Area
 ~~~~
@@ -389,7 +389,7 @@ The outline is the chip's slot and sets the die cost, so it does not grow. One p
 Where the time came from
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We took the steps in the specification's order and judged each on placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty in.
+The steps were taken in the specification's order and each was judged on placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainty in.
 
 1. The RTL synthesized at 714 ps and placed in the 1.2 GHz grade's floorplan (run grade-1). Synthesis reads the period from the constraints and builds its adders and products for it. The placement stage's repair sizes cells and swaps them to SLVT where a path needs it, as it does at 833 ps. Placed setup at SS is +9.3 ps, with 14.5% SLVT cells against 7.1% at 833 ps.
 2. Threshold voltage and sizing. The flow's repair after the tree, on the global routes and in the change stage does this at every stage, swapping cells to SLVT where a path needs it. It knows no share of SLVT, so the own cell check holds the layout to the limit of a quarter of the cells. After the tree the add/subtract sum misses by 60 ps, on a skew of 46 ps between its launching and capturing leaves. The repair on the global routes and detailed routing bring the routed layout to +18.0 ps at SS with 15.2% SLVT, and the change stage leaves +10.5 ps in a session with one corner loaded (run grade-2).
@@ -424,7 +424,7 @@ Spare cells
 
 A metal-only fix reaches a spare gate over M2 and M3, at about 0.17 fF a micron, and an x1 gate at SS slows by about 5 ps a fF. A gate inserted at a distance d (along x plus y) takes a wire of about d in and one of about d out, so it costs about 1.7 ps a micron of d besides its own delay of about 15 ps: about 50 ps at 20 um and about 30 ps at 10 um. A fix can only go into a cone with that much slack, so the pitch sets which fixes are possible.
 
-On a square grid of pitch p every point lies within p of a grid point along x plus y. We use three pitches:
+On a square grid of pitch p every point lies within p of a grid point along x plus y. The plan uses three pitches:
 
 - 20 um over the open standard-cell area, where a fix costs at most about 50 ps.
 - 10 um over the control units (sequencer, loader, unloader, register port), where a fix is most likely and costs at most about 30 ps. These units are small and placed among the datapath, so their area is found after global placement as the 10 um bins that hold at least 25 of their cells, about a tenth of a bin's cells.
