@@ -202,7 +202,7 @@ The start spacing is an RTL change after the freeze, so it was reviewed by itsel
 Review of the start-spacing ECO
 -------------------------------
 
-Release 1.2 changes the start spacing after sign-off, as an ECO, so the change was reviewed by itself against the requirements, the interface note, the RTL patch and the ECO's patch logic, by reviewers who had no part in it. The first round read the first version of the change. The second read the final one, in which the kept count takes over a cycle after the kept message's 16th beat and the patch logic reads register outputs only. Each round ran a bench of its own that models the note's rule and checks ``in_ready`` for every waiting beat 0 (four seeds of 30 million cycles with about 3,100 core resets each, and directed runs), and a SAT proof of the patch logic against the RTL. Both benches fail on the release 1.1 RTL.
+Release 1.2 changes the start spacing after sign-off, as an ECO, so the change was reviewed by itself against the requirements, the interface note, the RTL patch and the ECO's patch logic, in two rounds kept apart from its design. The first round read the first version of the change. The second read the final one, in which the kept count takes over a cycle after the kept message's 16th beat and the patch logic reads register outputs only. Each round ran a bench of its own that models the note's rule and checks ``in_ready`` for every waiting beat 0 (four seeds of 30 million cycles with about 3,100 core resets each, and directed runs), and a SAT proof of the patch logic against the RTL. Both benches fail on the release 1.1 RTL.
 
 .. list-table::
    :header-rows: 1

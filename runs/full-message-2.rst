@@ -109,9 +109,9 @@ The interval is 272,816 cycles, 1.0% above the 270,000 of the specification, aga
 Checks
 ------
 
-``make test`` passes with the new bench run ``test=spacing``, which holds beat 0 to the exact cycle at several spacings, writes the register while messages wait and applies each reset alone. The loader and register-port unit benches check the same rule cycle by cycle against a reference. Eight changes of the new logic made by hand (compare, counter held, reset value, saturation, restart value, gate removed, register reset, register width) each fail the unit benches, and the six applied to the whole engine each fail ``test=spacing``.
+``make test`` passes with the new bench run ``test=spacing``, which holds beat 0 to the exact cycle at several spacings, writes the register while messages wait and applies each reset alone. The loader and register-port unit benches check the same rule cycle by cycle against a reference. Eight changes of the new logic made directly in the source (compare, counter held, reset value, saturation, restart value, gate removed, register reset, register width) each fail the unit benches, and the six applied to the whole engine each fail ``test=spacing``.
 
-The sign-off mutants group on this RTL catches 30 of 30 drawn mutants and 17 of 20 in control logic (bars 26 and 14). Two survivors are the known redundant ones that the plan describes. The third, the restart value of the new counter changed from 1 to 9, survives only because ``test=spacing`` is not yet in the bench list of the sign-off design file. Applied by hand, it fails that run with beat 0 taken 3,061 cycles after the previous one at a spacing of 3,069.
+The sign-off mutants group on this RTL catches 30 of 30 drawn mutants and 17 of 20 in control logic (bars 26 and 14). Two survivors are the known redundant ones that the plan describes. The third, the restart value of the new counter changed from 1 to 9, survives only because ``test=spacing`` is not yet in the bench list of the sign-off design file. Applied directly, it fails that run with beat 0 taken 3,061 cycles after the previous one at a spacing of 3,069.
 
 Not run
 -------

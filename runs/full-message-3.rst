@@ -1,7 +1,7 @@
 full-message-3: the benches of the new start-spacing rule, before and after
 ===========================================================================
 
-These runs check the patched RTL of release 1.2 against the new rule and show what the change gains. The benches were written from the interface note's start spacing by someone other than the RTL's author. Each new case ran on the patched RTL and, with the same bench, on the RTL of release 1.1 (a copy with only ``eco/tests.patch`` applied, which ``make eco-full-message-reset`` also builds). The logs are in the copies' ``build/h-io`` and ``build/h-tb`` folders.
+These runs check the patched RTL of release 1.2 against the new rule and show what the change gains. The benches were written from the interface note's start spacing, not from the RTL. Each new case ran on the patched RTL and, with the same bench, on the RTL of release 1.1 (a copy with only ``eco/tests.patch`` applied, which ``make eco-full-message-reset`` also builds). The logs are in the copies' ``build/h-io`` and ``build/h-tb`` folders.
 
 New cases
 ---------

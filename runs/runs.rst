@@ -602,7 +602,7 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 24,442
    * - block-1
      - a40142a
-     - 1.2 GHz grade from RTL with the port mends, sign-off: 27 passed, power and IR could not run (activity build ended by hand)
+     - 1.2 GHz grade from RTL with the port mends, sign-off: 27 passed, power and IR could not run (activity build ended by a process kill outside sign-off)
      - +31.4
      - 0
      - +6.7 at FF
