@@ -1,7 +1,7 @@
 bench-sim-1: the top-level bench of release 1.2 in the four-state simulator
 ===========================================================================
 
-``make bench-sim`` had not been run on the patched RTL of release 1.2. We ran it in the patched copy in ``build/eco/src``, which run full-6 made and which came with a copy of its build folder. Its RTL, testbench and tests equal a copy made again at commit f79f0fc with both ECO patches applied (only the copy's Makefile differs, in include lines). Those sources are unchanged since ee9a631. The copy has eight bench runs, the seven of release 1.1 and ``test=drops``.
+``make bench-sim`` had not been run on the patched RTL of release 1.2. It ran in the patched copy in ``build/eco/src``, which run full-6 made and which came with a copy of its build folder. Its RTL, testbench and tests equal a copy made again at commit f79f0fc with both ECO patches applied (only the copy's Makefile differs, in include lines). Those sources are unchanged since ee9a631. The copy has eight bench runs, the seven of release 1.1 and ``test=drops``.
 
 The command was ``make -C build/eco/src bench-sim THREADS=4``. The bench's recipe passes no thread count to the simulator, so ``SIM_RUN`` was also set on the command line, to the simulator's command of ``tools/tools.mk`` with four simulation and four build threads. The eight runs took 10 seconds in all (the workload run alone 1.6 s). Every run passed:
 

@@ -6,7 +6,7 @@ Global routing of the cts-4 layout ended 1,434 tracks over the adjusted capacity
 Cause
 -----
 
-We binned the congestion report's edges and listed the nets on them. Almost all of the overflow is horizontal (1,361 of 1,434 tracks at cts-4; M4 593 and M6 626 of 1,550 with the new pins) and lies in two places:
+The congestion report's edges were binned and the nets on them listed. Almost all of the overflow is horizontal (1,361 of 1,434 tracks at cts-4; M4 593 and M6 626 of 1,550 with the new pins) and lies in two places:
 
 - The strip between the register-file band and the north edge, from x = 80 to 160 um (704 tracks with the new pins). It holds lane 1, whose slot registers, multiplier and write-back logic fill the 57 um between the band and the die edge; the nets there are the lane's own, running along the strip. The placer's routability mode is already active and reports the top 1% of the routing estimate at 1.36 times its target there.
 - The mouth of the limb-4 channel at (177, 58) um, where the channel's capture registers meet the north-east corner of the region of add/subtract unit 1. The nets there run into that corner from limb 5, the constant memories and the unloader, all east of the region.
@@ -52,6 +52,6 @@ Each change was judged at the first global route after the tree, with the same n
      - 14 (cts-4 layout), with 8.7% of the die above what detailed routing can fill
      - 
 
-None was taken. The region changes moved the overflow or broke timing, routability-driven placement was already in effect, and the wider strap pitch only moved the horizontal demand from M6 to M4. Holding back less of the upper layers brings the count near zero, but it does so by counting the reserve as capacity, which leaves exactly the room for later metal changes that the review row asks for, so we did not take it.
+None was taken. The region changes moved the overflow or broke timing, routability-driven placement was already in effect, and the wider strap pitch only moved the horizontal demand from M6 to M4. Holding back less of the upper layers brings the count near zero, but it does so by counting the reserve as capacity, which leaves exactly the room for later metal changes that the review row asks for, so it was not taken.
 
 What limits it is the horizontal demand of lane 1 in the north strip, which in the fixed outline cannot be given more height without moving the band, and the funnel of eastern nets into the corner of the add/subtract region. The layout keeps its overflow inside the held-back share, with detailed routing clean. On the start-spacing netlist (route-2, the released layout) it came to 2,988 tracks after the repair on the global routes, in the same two places. Not tried: a fence that spreads lane 1 along the strip, and a register-file band moved south to give the north strip more height.

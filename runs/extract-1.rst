@@ -1,7 +1,7 @@
 extract-1: the flow's parasitics against sign-off's
 ===================================================
 
-Sign-off read +0.1 ps of hold at FF on the layout of full-2, where the routing and change stages had read +2.8 ps, so the change stage left no hold margin. We timed that layout (commit ced8a54, rebuilt identically at 5a51813) in several ways and compared each with a sign-off run of the slack check alone on the same DEF (``signoff run signoff/h2c.toml --only slack``, run slack-1).
+Sign-off read +0.1 ps of hold at FF on the layout of full-2, where the routing and change stages had read +2.8 ps, so the change stage left no hold margin. That layout was timed (commit ced8a54, rebuilt identically at 5a51813) in several ways and compared each with a sign-off run of the slack check alone on the same DEF (``signoff run signoff/h2c.toml --only slack``, run slack-1).
 
 Reading the SPEF once a corner changed nothing. The router's ``read_spef`` without a corner already annotates every scene, and the same file read per scene gave the same slacks to 0.01 ps. Reading it for the corners ``slow`` and ``fast`` alone left the two shift scenes on estimated wires, with -27 ps of hold, so the flow now reads the file once for each scene of the session (``read_parasitics`` in ``flow/load.tcl``, used by the change stage, the final report, the route check and the views, and the same loop in the own checks).
 
@@ -53,7 +53,7 @@ Not checked: the agreement at TT, and for the clock-gating and recovery checks t
 The change stage's margin
 -------------------------
 
-With the flow and sign-off agreeing, the change stage can aim at the hold that sign-off should keep. We ran it three times on the routed layout with the pins in bit order (build folder ``exp-eco``), where the route stage read +30.1 ps of setup at SS and +2.1 ps of hold at FF on the open extractor's parasitics:
+With the flow and sign-off agreeing, the change stage can aim at the hold that sign-off should keep. It ran three times on the routed layout with the pins in bit order (build folder ``exp-eco``), where the route stage read +30.1 ps of setup at SS and +2.1 ps of hold at FF on the open extractor's parasitics:
 
 .. list-table::
    :header-rows: 1

@@ -91,4 +91,4 @@ The own checks passed on the same database::
     CHECK clock_arrival_hold 16.3 0.0 PASS
     OWN CHECKS 0 of 5 failed on build/pnr/5_final.odb
 
-Hold at FF against the flow: the change stage's final report, with SS and FF in one session, read +9.6 ps at FF, 3.7 ps better than sign-off. Its worst end differs from sign-off's, which is an input port. The SDC refers the port budgets to the register clock pin nearest the mean arrival over the corners loaded, so with SS and FF together the reference moves. Timed one corner and one mode a session, as sign-off times it, the same layout reads +6.0 ps at FF and +20.3 ps of setup at SS, within 0.2 ps of sign-off (``6_final_corners.log``, added to the flow after this run). Hold at SS reads +19.9 ps there against sign-off's +17.9 ps on the same end (``scan_in[2]`` into a slot register), a difference we have not traced. The 8 ps margin of the change stage left 5.9 ps at sign-off.
+Hold at FF against the flow: the change stage's final report, with SS and FF in one session, read +9.6 ps at FF, 3.7 ps better than sign-off. Its worst end differs from sign-off's, which is an input port. The SDC refers the port budgets to the register clock pin nearest the mean arrival over the corners loaded, so with SS and FF together the reference moves. Timed one corner and one mode a session, as sign-off times it, the same layout reads +6.0 ps at FF and +20.3 ps of setup at SS, within 0.2 ps of sign-off (``6_final_corners.log``, added to the flow after this run). Hold at SS reads +19.9 ps there against sign-off's +17.9 ps on the same end (``scan_in[2]`` into a slot register), a difference not traced. The 8 ps margin of the change stage left 5.9 ps at sign-off.

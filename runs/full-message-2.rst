@@ -57,7 +57,7 @@ Results
      - 270,000
      - 275,296
 
-With the current program, spacings from 240,000 to 285,000 all give 287,000 to 290,000, and larger spacings set the interval themselves. With the shorter program the plateau runs from 230,000 to 270,000 at 275,300 to 276,900, and 280,000 already sets the interval at 280,287. We take 260,000 as the setting, in the middle of the plateau. Only the two remedies together come within 5% of 270,000 (at most 283,500). Neither the spacing nor the shorter program reaches it alone.
+With the current program, spacings from 240,000 to 285,000 all give 287,000 to 290,000, and larger spacings set the interval themselves. With the shorter program the plateau runs from 230,000 to 270,000 at 275,300 to 276,900, and 280,000 already sets the interval at 280,287. The setting is 260,000, in the middle of the plateau. Only the two remedies together come within 5% of 270,000 (at most 283,500). Neither the spacing nor the shorter program reaches it alone.
 
 RTL run
 -------

@@ -1,7 +1,7 @@
 grade-function-1: the function runs of the 1.4 GHz grade at 714 ps
 ==================================================================
 
-The grade runs release 1.2's RTL unchanged, so every latency in cycles should be release 1.2's, and only the clock period of the bench changes. We ran the full-message run, the top-level bench in Verilator and in the four-state simulator, and the unit benches in the grade's copy ``build/grade/src``, which ``grade/grade.mk`` had made and which was current against the checkout at commit 720415d when the runs began (``make -q`` on it). Its RTL, testbench and tests are equal to those of the patched copy of release 1.2 in ``build/eco/src`` (compared file by file). The later commits b605f01 and c9c54c4 change only CI's script, the plan and ``tools/README.rst``, none of which the runs read. Every run was made with ``make -C build/grade/src --no-print-directory TARGET BENCH_PERIOD=+period_ns=0.714 THREADS=4``, and the four-state runs with ``SIM_RUN`` set on the command line to the simulator with four simulation and four build threads. The logs are in ``build/grade/build/h-tb/logs``, ``build/grade/build/unit`` and ``build/grade/build/h-io``.
+The grade runs release 1.2's RTL unchanged, so every latency in cycles should be release 1.2's, and only the clock period of the bench changes. The runs were the full-message run, the top-level bench in Verilator and in the four-state simulator, and the unit benches in the grade's copy ``build/grade/src``, which ``grade/grade.mk`` had made and which was current against the checkout at commit 720415d when the runs began (``make -q`` on it). Its RTL, testbench and tests are equal to those of the patched copy of release 1.2 in ``build/eco/src`` (compared file by file). The later commits b605f01 and c9c54c4 change only CI's script, the plan and ``tools/README.rst``, none of which the runs read. Every run was made with ``make -C build/grade/src --no-print-directory TARGET BENCH_PERIOD=+period_ns=0.714 THREADS=4``, and the four-state runs with ``SIM_RUN`` set on the command line to the simulator with four simulation and four build threads. The logs are in ``build/grade/build/h-tb/logs``, ``build/grade/build/unit`` and ``build/grade/build/h-io``.
 
 Message interval
 ----------------
@@ -22,7 +22,7 @@ Message interval
 
 The steady interval is 272,816 cycles, release 1.2's figure to the cycle, and so are the first-eight-points figure and the three group means. At 714 ps that is 194.79 us a message, against 227.26 us at 833 ps, so the grade gains the ratio of the periods (1.167) and nothing else. START_SPACING does not need deriving again, because it is counted in cycles and the interval did not move.
 
-The total is 22,911 cycles longer than release 1.2's 7,253,275. The register port runs on ``reg_clk``, whose 4 ns period the bench keeps, so every access and the microcode load take more ``clk`` cycles at 714 ps. The load ended in cycle 160,255 here, which is 137,361 cycles at 833 ps for the same time, or 22,894 fewer. The remaining 17 cycles fit the START_SPACING and run writes that follow the load. The load cycle of the run at 833 ps was not in a log we had, so this split is worked out, not measured. The workload run shows the same effect directly (below).
+The total is 22,911 cycles longer than release 1.2's 7,253,275. The register port runs on ``reg_clk``, whose 4 ns period the bench keeps, so every access and the microcode load take more ``clk`` cycles at 714 ps. The load ended in cycle 160,255 here, which is 137,361 cycles at 833 ps for the same time, or 22,894 fewer. The remaining 17 cycles fit the START_SPACING and run writes that follow the load. The load cycle of the run at 833 ps was in no kept log, so this split is worked out, not measured. The workload run shows the same effect directly (below).
 
 Bench runs
 ----------
@@ -101,7 +101,7 @@ Every bench run therefore lasts more cycles than at 833 ps, by the register-port
      - 118,067
      - 118,067
 
-Both simulators print the same lines for six of the eight runs. As at 833 ps, ``streams`` and ``regport`` differ between them, but ``streams`` now differs by far more. It ends 381 cycles apart, and its sixth point comes in cycle 21,202 in the four-state simulator and 20,315 in Verilator, 887 cycles apart, against one cycle at 833 ps. ``regport`` ends 17 cycles apart (9 at 833 ps). The microcode load of ``streams`` ends in cycle 3,235 in both. The bench's one random generator is drawn by processes on both clocks, and ``streams`` draws output stalls of 100 to 2,100 cycles from it every cycle. So one cycle of difference at a ``clk`` edge that coincides with a ``reg_clk`` edge may be enough to shift every later stall. At 714 ps the edges coincide once every 2,000 ``clk`` cycles instead of every 4,000. We did not trace this. The bench checks neither run against a fixed cycle count, and both pass in both simulators. The four-state logs begin with the known warning that ``rtl/clock_gate.v`` declares no time unit.
+Both simulators print the same lines for six of the eight runs. As at 833 ps, ``streams`` and ``regport`` differ between them, but ``streams`` now differs by far more. It ends 381 cycles apart, and its sixth point comes in cycle 21,202 in the four-state simulator and 20,315 in Verilator, 887 cycles apart, against one cycle at 833 ps. ``regport`` ends 17 cycles apart (9 at 833 ps). The microcode load of ``streams`` ends in cycle 3,235 in both. The bench's one random generator is drawn by processes on both clocks, and ``streams`` draws output stalls of 100 to 2,100 cycles from it every cycle. So one cycle of difference at a ``clk`` edge that coincides with a ``reg_clk`` edge may be enough to shift every later stall. At 714 ps the edges coincide once every 2,000 ``clk`` cycles instead of every 4,000. This was not traced. The bench checks neither run against a fixed cycle count, and both pass in both simulators. The four-state logs begin with the known warning that ``rtl/clock_gate.v`` declares no time unit.
 
 Unit benches
 ------------

@@ -1,7 +1,7 @@
 slew-1: the grade's clock-pin slew traced
 =========================================
 
-Release 2.0's clock-pin slew at TT was 57.7 ps against the limit of 60 ps, 4 ps above release 1.2's with the same tree settings. We read the slew at every flop clock pin of the two final layouts (release 2.0 from grade-2, release 1.2 from its rebuild in the working build folder) with their extracted parasitics, one corner loaded at a time, and grouped the leaf nets by driver.
+Release 2.0's clock-pin slew at TT was 57.7 ps against the limit of 60 ps, 4 ps above release 1.2's with the same tree settings. The slew was read at every flop clock pin of the two final layouts (release 2.0 from grade-2, release 1.2 from its rebuild in the working build folder) with their extracted parasitics, one corner loaded at a time, and grouped the leaf nets by driver.
 
 The worst pins of release 2.0 were the 45 flops of the add/subtract unit's input registers (``gen_addsub[0].u_addsub.input_save`` and ``input_carry``) on one leaf net behind the unit's input clock gate, driven by a ``BUFx6f``:
 
