@@ -136,7 +136,7 @@ The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabri
 - The power: 332.8 mW on the workload at TT (estimate), 287.3 mW of it in the macros, 29.9 mW in the other standard cells and 15.5 mW in the clock tree (full-10), so about 475 mA a supply net. The strap currents of release 2.0's IR tables, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap (run grade-3), with the macros counted at 2.1 and 1.4 mW, were not summed again for release 2.1, whose total differs by 0.2 mW. The static drop inside the block is 0.64% at worst.
 - The scan chains, which are stitched anew by location with the spare flops in them, 2,143 to 2,144 flops each.
 
-The start-up sequence and START_SPACING (260,000) are those of the 1.2 GHz grade. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run grade-function-1). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
+The start-up sequence and START_SPACING (260,000) are those of the 1.2 GHz grade. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run full-message-4). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
 
 .. include:: ../grade/doc/handoff_clocks.rst
 

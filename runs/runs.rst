@@ -672,3 +672,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 302
      - 0 beyond stock
      - 24,657
+   * - full-message-4
+     - f72f092
+     - message interval of both grades on the mended RTL: 272,816 cycles, as release 1.2
+     -
+     -
+     -
+     -
+     -
+     -
