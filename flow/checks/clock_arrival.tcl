@@ -207,7 +207,7 @@ if {[info exists summary]} {
   puts $note "In this run the skew runs [join $summary {, and }]."
   puts $note ""
 }
-puts $note "We regenerate this note with ``make clock_arrival`` on the layout that is handed off. The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below, and ``make views`` hands it off as ``h2c_engine_clock_arrival.csv``. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
+puts $note "The note is regenerated with ``make clock_arrival`` on the layout that is handed off. The full table is written to ``build/checks/clock_arrival.csv`` with one row a pin and the columns below, and ``make views`` hands it off as ``h2c_engine_clock_arrival.csv``. The excerpt that follows holds the $excerpt_rows rows with the least hold slack."
 puts $note ""
 puts $note ".. list-table::"
 puts $note "   :header-rows: 1"
