@@ -81,8 +81,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_final.odb flow/gds.py
 # corner writes each timing model, and one with every corner the port clock latencies. The clock-arrival check
 # then hands off its table.
 VIEW_CORNERS := slow typical fast
+# The supply note takes the power of this sign-off level from the run table
+POWER_LEVEL ?= h2c
 VIEW_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DB=$(PNR_DIR)/5_final.odb CHECK_SPEF=$(PNR_DIR)/5_final.spef \
-  CHECK_DIR=$(HANDOFF_DIR)/checks
+  CHECK_DIR=$(HANDOFF_DIR)/checks POWER_LEVEL=$(POWER_LEVEL)
 # Runs a view script quietly, showing its result lines or the end of its log: $(call view_run,SCRIPT,LOG)
 view_run = $(call pnr_run,$(1),$(2)) > /dev/null 2>&1 || { tail -n 5 $(2); exit 1; }; grep -E '^(VIEWS|PORT CLOCK) ' $(2) || true
 

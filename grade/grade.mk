@@ -97,7 +97,7 @@ GRADE_LAYOUT_SOURCES := rtl constraints flow tools design.json grade/constraints
   $(GRADE_PATCHES) ':(exclude)flow/trace' ':(exclude)flow/checks' ':(exclude)flow/views'
 GRADE_SOURCE_COMMIT = $(shell git log -1 --format=%h -- $(GRADE_LAYOUT_SOURCES) 2>/dev/null)
 grade-views: $(GRADE_SRC)/.patched
-	SOURCE_COMMIT=$(GRADE_SOURCE_COMMIT) $(GRADE_MAKE) views
+	SOURCE_COMMIT=$(GRADE_SOURCE_COMMIT) $(GRADE_MAKE) views POWER_LEVEL=h2c1400
 
 # The tables that the views write into the copy's doc/ are kept in grade/doc for the integration notes
 GRADE_TABLES := handoff_clocks.rst handoff_scan.rst handoff_supply.rst clock_arrival.rst
