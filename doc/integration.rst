@@ -126,14 +126,14 @@ Scan has 16 chains between ``scan_in[i]`` and ``scan_out[i]``. In shift mode ``t
 The 1.4 GHz grade
 -----------------
 
-The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of release 2.2, the grade with its spare cells and a designed flop tree (run grade-11, release 2.2's candidate, not yet signed off: tree-1's design with its delay nets renamed and the gates' test enables on buffers of their own on their flops' scan-enable branches). For the chip it changes:
+The grade (level ``h2c1400``) runs the same block at 714 ps on the 1.4 GHz fabric clock and takes the same slot. Its views are written by ``make grade-views`` from the grade's layout into ``build/grade/build/handoff``, with the same files as above, and its abstract and timing models are committed in ``grade/views/``. The tables below are the grade's own, written by the same views into its copy and kept in ``grade/doc/`` (``make grade-views-commit``), from the layout of release 2.2, the grade with its spare cells and a designed flop tree (run grade-15, whose layout run full-14 rebuilt byte for byte from a clean checkout; both gave SIGNOFF PASS at ``h2c1400``, and the release is not signed off while the model check misses, as the README states). For the chip it changes:
 
 - Nothing at the pins. The outline, the pin shapes and the pin order are held to the 1.2 GHz grade's layout by sign-off's frozen check (0 changes), and the pin table is the 1.2 GHz grade's line for line.
 - The clock of the streams: ``clk`` at 714 ps. The budgets outside the block are 321.3 ps for the input stream (45%), 357 ps for the output stream (50%, 10 fF load) and 1.8 ns for the register port (45% of ``reg_clk``, unchanged).
 - The timing models. They are those of a new layout, and the model check holds them to it (``make grade-view-check``; the figure is in the README).
-- The clock latency: the flops of ``clk``, the spare flops among them, are reached 300.6 to 337.5 ps after the clock port at SS (mean 315.1 ps), 235.9 to 266.4 ps at TT (mean 248.2 ps) and 200.2 to 228.0 ps at FF (mean 212.0 ps); the port flops at a mean of 312.3, 246.8 and 211.5 ps. Release 2.1 reached them at a mean of 308.9 ps at SS (286.9 to 342.1 ps), and its port flops at 310.3 ps. The chip's tree for the grade must be balanced to these figures. ``reg_clk`` is reached at 102.3 ps at SS, 76.2 at TT and 61.6 at FF.
+- The clock latency: the flops of ``clk``, the spare flops among them, are reached 296.9 to 333.9 ps after the clock port at SS (mean 314.6 ps), 235.2 to 265.8 ps at TT (mean 248.3 ps) and 201.2 to 229.4 ps at FF (mean 212.5 ps); the port flops at a mean of 313.1, 246.6 and 210.7 ps. Release 2.1 reached them at a mean of 308.9 ps at SS (286.9 to 342.1 ps), and its port flops at 310.3 ps. The chip's tree for the grade must be balanced to these figures. ``reg_clk`` is reached at a mean of 101.0 ps at SS, 75.3 at TT and 61.0 at FF.
 - The clock tree's structure, which a later metal-only fix must leave as it is: one root buffer at the ``clk`` pin, a run north to a centre buffer in a channel between the register file's macro rows, then a balanced H-tree on M5 and M6 to 16 tap drivers, one a tile of the core; below each tap a mid, a leaf and a gate level (the design's clock gates, copied per tile and per group of at most 20 flops, and pad buffers for the flops on ``clk`` itself). The trunk's cells are named ``clk_trunk_*``, the taps ``clk_tap_*``, the local levels ``clk_mid_*``, ``clk_leaf_*`` and ``clk_pad_*``, the trim's delay buffers ``clk_*delay*`` and the gate copies ``tile_gate_*``. A spare flop that a fix uses keeps its clock pin where it is; its tile's tree already balances it.
-- The power: 332.8 mW on the workload at TT (estimate), 287.3 mW of it in the macros, 29.9 mW in the other standard cells and 15.5 mW in the clock tree (full-10), so about 475 mA a supply net. The strap currents of release 2.0's IR tables, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap (run grade-3), with the macros counted at 2.1 and 1.4 mW, were not summed again for release 2.1, whose total differs by 0.2 mW. The static drop inside the block is 0.64% at worst.
+- The power: 346.0 mW on the workload at TT (estimate), 287.3 mW of it in the macros, 30.5 mW in the other standard cells and 28.2 mW in the clock tree (full-14), so about 494 mA a supply net. The strap currents of release 2.0's IR tables, 6.8 to 24.5 mA a VDD strap and 4.4 to 24.7 mA a VSS strap (run grade-3), with the macros counted at 2.1 and 1.4 mW, were not summed again for this layout. The static drop inside the block is 0.64% at worst.
 - The scan chains, which are stitched anew by location with the spare flops in them, 2,143 to 2,144 flops each.
 
 The start-up sequence and START_SPACING (260,000) are those of the 1.2 GHz grade. A message still takes 272,816 cycles in steady state, which is 194.8 us at 1.4 GHz against 227.3 us at 1.2 GHz (run full-message-4). The register port's clock stays at 4 ns, so loading the microprogram takes the same time in nanoseconds and more ``clk`` cycles.
@@ -144,7 +144,7 @@ The start-up sequence and START_SPACING (260,000) are those of the 1.2 GHz grade
 
 .. include:: ../grade/doc/handoff_scan.rst
 
-The grade's clock-arrival note is ``grade/doc/clock_arrival.rst``: its macro clock pins lead their flops by 92.0 to 107.7 ps at SS and 73.6 to 85.9 ps at FF, with a least hold slack of 41.1 ps at the macros at FF (release 2.1: 78 to 95 and 50 to 67 ps, 30.5 ps).
+The grade's clock-arrival note is ``grade/doc/clock_arrival.rst``: its macro clock pins lead their flops by 87.4 to 106.7 ps at SS and 69.2 to 84.3 ps at FF, with a least hold slack of 41.7 ps at the macros at FF (release 2.1: 78 to 95 and 50 to 67 ps, 30.5 ps).
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Releases
 ========
 
-This note keeps the history of releases 1.0 to 1.3 at 833 ps and of releases 2.0 to 2.2 of the 1.4 GHz grade, as each was signed off. The README gives the current targets and results of both grades, those of releases 1.3 and 2.2. Runs are named as in ``runs/runs.rst``.
+This note keeps the history of releases 1.0 to 1.2 at 833 ps and 2.0 and 2.1 of the 1.4 GHz grade, as each was signed off, and of the candidates 1.3 and 2.2, which are not signed off. The README gives the current targets and results of both grades, those of releases 1.3 and 2.2. Runs are named as in ``runs/runs.rst``.
 
 Releases 1.3 and 2.2
 --------------------
@@ -14,7 +14,7 @@ Both grades are laid out from one RTL by the same flow, so the 1.2 GHz grade is 
 - The grade's flop tree is designed from the floorplan (``flow/clock_tree.tcl``, the plan's section on it): 16 tiles below an H-shaped trunk, with designed local trees trimmed to one target. Its trunk's cells are legalized after the trim (run grade-12), and the change stage sizes long test-enable buffers by their net's span (grade-15).
 - Pins, pin order, outline and the pin table are release 1.2's in both grades.
 
-Release 1.3 was judged by ``make signoff`` from a clean checkout of commit 8130d63 (full-13): SIGNOFF PASS at ``h2c`` with 28 checks, own checks, route check and both equivalence proofs passed. Release 2.2 was judged by ``make grade-signoff`` at commit d1fe187 in a working copy (grade-15): SIGNOFF PASS with 30 checks, the frozen table holding pins, pin order and outline to the 1.2 GHz layout, own checks, island check, route check and both equivalence proofs passed. In full-13 the grade's layout before the change-stage fix failed only electrical. The README gives both releases' figures. No ``--release`` run was made.
+Releases 1.3 and 2.2 were judged together by ``make signoff`` from a clean checkout of commit ed59a73 (run full-14): SIGNOFF PASS at ``h2c`` with 28 checks and at ``h2c1400`` with 29, the grade's frozen table holding pins, pin order and outline to the 1.2 GHz layout, own checks, the grade's island check, route checks and all equivalence proofs passed. Its layouts are those of full-13 (1.2 GHz) and grade-15 (the grade, after the change stage's fix) byte for byte. The model check fails on both layouts (5.93 and 4.41 ps against 2 ps on ``out_data`` hold at SS) and stands in ``signoff/pending``, so neither release is signed off. The README gives both releases' figures. No ``--release`` run was made.
 
 Targets and results of releases 1.1 and 1.2
 -------------------------------------------

@@ -681,3 +681,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      -
      -
      -
+   * - full-14
+     - ed59a73
+     - make signoff of both levels, clean checkout: SIGNOFF PASS at h2c and h2c1400; model check misses (5.93 / 4.41 ps), so not signed off
+     - +32.0 / +15.2
+     - 0
+     - +8.2 / +9.8 at FF
+     - 1,268 / 302
+     - 0 beyond stock
+     - 23,032 / 24,657
