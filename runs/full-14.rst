@@ -29,7 +29,7 @@ Model check
 
 Setup at SS and both checks at FF differ by at most 1.09 ps. The miss stays in ``signoff/pending``, so the design is not signed off.
 
-A probe on the 1.2 GHz layout, as built in grade-15's build folder, read ``out_data[60]``'s earliest fall at SS through the routed block with the port load set to 0, 5.6, 10, 15 and 22.9 fF: 435.30, 443.66, 448.93, 454.66 and 463.46 ps with the 0.95 early derate, 458.21, 467.01, 472.56, 478.59 and 487.85 ps without it. The model's early fall table holds 452.22, 461.01 and 481.83 ps at 0.17, 5.76 and 23.04 fF, 6.0 ps under the routed figures at each point. The flow's timer and OpenSTA both read the model's arrival as 443.00 ps (466.32 ps from the table, derated), so the gap lies in the written table, not in the reading.
+A probe on the 1.2 GHz layout, as built in grade-15's build folder, read ``out_data[60]``'s earliest fall at SS through the routed block with the port load set to 0, 5.6, 10, 15 and 22.9 fF: 435.30, 443.66, 448.93, 454.66 and 463.46 ps with the 0.95 early derate, 458.21, 467.01, 472.56, 478.59 and 487.85 ps without it. The model's early fall table holds 452.22, 461.01 and 481.83 ps at 0.17, 5.76 and 23.04 fF, 6.0 ps under the routed figures at each point. The flow's timer and OpenSTA both read the model's arrival as 443.00 ps (466.32 ps from the table, derated), so the gap lies in the written table, not in the reading. The model writer, run again on that layout in a probe session, wrote the same tables with the early and late derates at 1.0 as with the constraints' derates, and in that session, before writing, the earliest fall at ``out_data[60]`` with no port load arrives at 458.21 ps, against the table's 452.22 ps. The probe did not find where the writer's 6 ps arise.
 
 Views after the run
 -------------------
