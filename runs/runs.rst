@@ -690,3 +690,12 @@ One row a run that decided something. Slack is at SS with 25 ps uncertainty and 
      - 1,268 / 302
      - 0 beyond stock
      - 23,032 / 24,657
+   * - ci-10
+     - 7c545e4
+     - CI from a fresh clone, both grades through detailed routing: passed in 24 minutes
+     - +31.9 / +15.7 (routed)
+     -
+     - +3.5 / +5.4 at FF (routed)
+     -
+     - 0 router violations
+     -
